@@ -1,0 +1,368 @@
+Gien-PRS specification
+======================
+
+Gien-PRS is the packet header parser for one 800 Gb/s port group of a 51.2 Tb/s
+switch. The switch holds 64 of them. Each cycle of its 1.2 GHz core clock, the
+port group's calendar can hand it one packet: a valid bit, the ingress port, the
+length and the first 64 bytes (the window). The parser walks the protocol graph
+one header per stage and sends a 432-bit header vector, the payload offset and
+the error bits east to the match-action stage, exactly 15 cycles later.
+
+The ports, the table entry, the ring formats and the TAP registers are given in
+:doc:`interface`. This page says what the block does with them and how its sizes
+were derived.
+
+Parse method
+------------
+
+The method follows the depth-unrolled parse graph of *DrawerPipe: A
+Reconfigurable Pipeline for Network Processing* and the staged lookup of
+*Hierarchical High-Speed Packet Parsing* (abstract). The protocol graph is
+unrolled by depth, so stage *k* holds the transitions of every header that can
+sit at depth *k*, and states are spread so that no stage's table needs more than
+256 entries. Each header is parsed in one stage by a table lookup on the state,
+a 16-bit key taken from the header, a masked match against three candidates with
+a default, a next offset from a fixed length or a length field, and up to four
+16-bit fields extracted into the stage's slice of the vector.
+
+Normal operation
+----------------
+
+Ingress
+~~~~~~~
+
+The input register captures the packet when ``in_valid`` is 1, parse enable is
+1 and the core is out of reset. In the next cycle the ingress unit reads the
+port's initial state from the eight initial-state registers, drives it onto the
+address pins of stage 1's table, and starts the packet at offset 0.
+
+A packet whose state is 0 has ended its parse. With an initial state of 0 the
+packet passes every stage without a lookup and leaves with an empty vector,
+payload offset 0 and no error.
+
+One stage
+~~~~~~~~~
+
+A stage takes two cycles, A and B, and holds a different packet in each. Its
+table macros capture the address at the edge that starts cycle A.
+
+In cycle A the stage receives the 192-bit entry from its macros. It adds the
+packet's offset to the entry's six in-header offsets (key, length byte, four
+fields), selects the 16-bit key and the length byte from the window, and
+registers them with the rest of the entry and the four field indices.
+
+In cycle B the stage:
+
+* masks the key and compares it with the three masked candidates; the next
+  state is that of the first candidate that matches, else ``next_default``;
+* computes the header length and the next offset;
+* selects the four enabled fields from the window into its slice, with the tag;
+* checks every byte that it used against the window and the packet length;
+* drives the next state onto the next stage's table address pins, unless the
+  parse has ended.
+
+The parse ends after a stage when the next state is 0, the entry's ``last`` bit
+is 1, or the stage found an error. Later stages pass the packet on without a
+lookup and leave their slices at 0.
+
+Byte indices
+~~~~~~~~~~~~
+
+The index of a byte is the packet's offset plus the in-header offset, computed
+at full width. It never wraps: a next offset of 142 is an index of 142, past the
+window. Byte *i* of the window reads as 0 when *i* is 64 or more, or when *i* is
+``in_length`` or more.
+
+A stage uses these bytes, and only these are checked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Used when
+   * - key byte ``key_off``
+     - ``key_mask[15:8]`` is not 0
+   * - key byte ``key_off`` + 1
+     - ``key_mask[7:0]`` is not 0
+   * - length byte ``len_off``
+     - ``len_mask`` is not 0
+   * - field *j* bytes ``fieldj_off`` and ``fieldj_off`` + 1
+     - ``field_en[j]`` is 1
+
+Length rule
+~~~~~~~~~~~
+
+The header length in bytes is::
+
+    length = len_base + (((len_byte & len_mask) >> len_shift) << len_scale)
+
+and the next offset is the offset plus that length. With ``len_mask`` at 0 the
+length is ``len_base``. The length reaches at most 2,295 bytes, so six headers
+reach at most 13,770 and the 14-bit offset never overflows. Some examples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header
+     - mask
+     - shift
+     - scale
+     - base
+     - min
+   * - IPv4 (IHL in 32-bit words)
+     - 0x0F
+     - 0
+     - 2
+     - 0
+     - 20
+   * - TCP (data offset, upper nibble)
+     - 0xF0
+     - 4
+     - 2
+     - 0
+     - 20
+   * - IPv6 extension ((length + 1) x 8)
+     - 0xFF
+     - 0
+     - 3
+     - 8
+     - 8
+   * - Ethernet (fixed)
+     - 0x00
+     - 0
+     - 0
+     - 14
+     - 0
+
+Errors
+~~~~~~
+
+Error bits are defined in :doc:`interface`. A stage that sets an error writes its
+slice with the out-of-range bytes as 0, adds its header length to the offset, and
+ends the parse. After the last stage, the output unit sets the depth error if the
+parse has not ended, and ORs the error bits gathered along the way.
+
+The payload offset is the packet's offset when its parse ended, or after the last
+stage.
+
+Output
+~~~~~~
+
+The output unit registers ``out_valid``, the vector, the payload offset and the
+error bits. When no packet leaves in a cycle, all of them are 0.
+
+Pipeline and latency
+--------------------
+
+A packet moves one register stage each cycle and never waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 1
+     - input register
+     - capture ``in_*`` next to the west edge
+   * - 2
+     - ingress
+     - initial state, drive stage 1's table address
+   * - 3, 5, ... 13
+     - stage *k*, cycle A
+     - entry, index adds, key and length byte selects
+   * - 4, 6, ... 14
+     - stage *k*, cycle B
+     - match, next state to stage *k* + 1, next offset, fields, checks
+   * - 15
+     - output unit
+     - errors, vector, register ``out_*``
+
+With ``NUM_STAGES`` stages the latency is 2 x ``NUM_STAGES`` + 3 cycles, the
+vector is 72 x ``NUM_STAGES`` bits and there are 2 x ``NUM_STAGES`` macros.
+``NUM_STAGES`` is 6, and may be set from 5 to 7. The latency bound of the
+requirements is 15 cycles, met exactly at 6 stages.
+
+The macros' own input registers are the pipeline register between cycle B of one
+stage and cycle A of the next. The wire from a macro's ``rd_out`` pins to the
+index adders and byte selects therefore cannot be pipelined away, and that logic
+is placed against the ``rd_out`` pins.
+
+The window is carried in 13 registers of 512 bits: the input register, the
+ingress register, and the A and B registers of the stages (stage 6's B register
+holds no window). Each register bank is clock-gated by the valid bit of the
+packet that it takes in, so the window toggles only when a packet moves.
+
+Configuration
+-------------
+
+A daisy-chained ring on ``ring_clk`` loads the tables, the initial states and the
+control register. Formats and the pacing rule are in :doc:`interface`. All
+configuration state is in the core domain.
+
+Each ring node holds one access. When it has taken a whole command, it latches
+the command, address and data and raises a request to the core. The request
+crosses by a two-flop synchronizer, and the held data is qualified by it: the
+node keeps it stable until the acknowledge. The core then:
+
+#. copies the held command, address and data into its own register;
+#. waits until the access can be made (see below) and makes it;
+#. raises the acknowledge, with the read data in a held register;
+#. lowers the acknowledge when it sees the request fall.
+
+The node sends its response when it sees the acknowledge, then drops its request.
+A table access is made in a cycle in which no live packet needs the table, that
+is, when the unit in front of the stage has no packet in its address cycle, and
+never while memory BIST runs. The calendar of eight 100GbE ports at minimum
+frames fills 1.190 Gpps of the 1.2 G slots, so on average one slot in 126 is idle,
+and there is no bound on the gap. Node 0's registers are written in the cycle
+after the copy, except during memory BIST.
+
+Resets
+------
+
+Every flop resets synchronously, because the scan flops have no reset pin.
+``core_rst_n`` and ``ring_rst_n`` are asynchronous inputs, each brought into its
+own domain by a two-flop reset synchronizer. If ``core_rst_n`` falls in the cycle
+that ends at edge *E*, the core is in reset from edge *E* + 2; if it rises in the
+cycle that ends at edge *E*, the first packet accepted is one presented in the
+cycle that ends at edge *E* + 2. The ring reset behaves in the same way on
+``ring_clk``. With ``scan_mode`` at 1 the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Clears
+     - Leaves alone
+   * - Core
+     - valid bits of the pipeline, the output registers, the MBIST controller and
+       its status, the core side of every ring crossing, parse enable, and the
+       edge detector of the BIST start
+     - tables, initial states, the ring nodes and any request that they hold
+   * - Ring
+     - each node's command, request and response state, and ``ring_out``
+     - the held data, all configuration, the core
+   * - TAP (five TCK cycles with TMS high)
+     - the TAP state machine, the instruction register (to IDCODE) and the BIST
+       start pulse
+     - everything else
+
+While the core is in reset, ``in_valid`` is ignored and ``out_valid`` is 0.
+While the ring is in reset, ``ring_in_valid`` is ignored and ``ring_out_valid`` is
+0. A ring request that waits during a core reset is served after it, because the
+node still holds it. A ring reset never changes a table: the held data stays, so
+an access that the core has already copied completes with the data that the host
+sent.
+
+Memory BIST
+-----------
+
+One March C- controller tests all 12 macros at the core clock:
+up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with all-0
+and all-1 words. That is 10 x 256 = 2,560 operations, about 2.2 us. The
+controller's command passes one register per stage on its way to the six
+collars, and each collar compares its two macros' read data beside the macros
+and keeps a sticky fail bit for each.
+
+A start comes from the TAP (MBIST_START with its code). The TAP holds its start
+output high for one TCK period, and the core detects the rising edge after a
+two-flop synchronizer. The detector is reset to 1, so a start level that is
+already high when the core leaves reset is not taken, and a TAP that powers up in
+an unknown state with TCK stopped can never start BIST. The 32-bit code makes a
+start from a random power-up state of the TAP all but impossible (one chance in
+2^32 for each pass through Update-DR).
+
+A start:
+
+* clears parse enable and every valid bit in flight;
+* holds every ring access, node 0 included, until BIST is done;
+* clears the status, and sets busy.
+
+When it finishes, the controller sets done, and pass if no fail bit is set. March
+C- leaves every table at 0, so the host reloads the tables and sets parse enable
+again before traffic resumes. A start while BIST runs is ignored.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``core_clk``
+     - ``ring_clk``
+     - ``tap_tck``
+   * - func
+     - 0
+     - 0
+     - 833.3 ps
+     - 4 ns
+     - 20 ns
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns, in phase with ``core_clk``
+     - 20 ns
+   * - capture
+     - 1
+     - 0
+     - 833.3 ps
+     - 4 ns
+     - 20 ns
+   * - mbist
+     - 0
+     - 0
+     - 833.3 ps
+     - 4 ns
+     - 20 ns
+
+In mbist mode the collars' BIST select is held at 1 by case analysis. The three
+clocks are asynchronous to each other, except in shift, where ``core_clk`` and
+``ring_clk`` come from the tester in phase and are timed together.
+
+With ``scan_mode`` at 1 the reset synchronizers are bypassed and every table
+write enable is held at 0, so the tables keep what was loaded before scan and
+pattern generation can treat the macros as read-only memories.
+
+Scan
+~~~~
+
+Every flop is a scan flop (``SDFHx1``, whose only output is QN, so the chains
+invert) except the TAP's. The flops are stitched into 16 chains by placement,
+balanced within one flop, with no hop longer than 25 um apart from lockup
+latches. A lockup latch (``DLLx1``) sits wherever a chain passes from one clock
+to the other. No chain ends on a synchronizer's first stage. Clock gates take
+``scan_en`` on their test enable.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - ring request
+     - ring to core
+     - synchronizer; command, address and data held by the node and qualified
+   * - ring acknowledge, read data
+     - core to ring
+     - synchronizer; read data held by the core and qualified
+   * - BIST start pulse
+     - TCK to core
+     - synchronizer, rising edge detected in the core
+   * - BIST busy, done
+     - core to TCK
+     - synchronizers
+   * - BIST pass and fail bits
+     - core to TCK
+     - qualified by the synchronized done
+   * - resets
+     - pin to domain
+     - reset synchronizer
