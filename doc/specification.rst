@@ -366,3 +366,56 @@ Clocks and crossings
    * - resets
      - pin to domain
      - reset synchronizer
+
+Sizes and margins
+-----------------
+
+Timing budget of a stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period is 833.3 ps. At SS, 0.63 V, 100 C the setup uncertainty takes 25 ps,
+the 5% derate about 40 ps of a full-cycle path, and the derate on the two clock
+branches about 20 ps. The macros have a typical view only, so they are derated by
+10%: their clock-to-output of 218 ps becomes 240 ps and their setup of 50 ps
+becomes 55 ps. A scan flop's clock-to-QN is about 100 ps. The kit has no two-input
+mux cell, so a 64-to-1 byte select is six levels of AO22 with buffered selects,
+about 335 ps in RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate (RVT)
+     - Plan
+   * - Cycle A: macro clock-to-output 240, 7-bit index add 200, 64-to-1 select
+       335, setup 40
+     - 815 ps
+     - LVT on this cone, about 680 ps; the macros' early clock adds 60 ps
+   * - Cycle B: clock-to-QN 100, mask and 3-way compare 185, first-match pick 80,
+       fork of about 150 um to the next column's macros 110, collar mux 50, macro
+       setup 55
+     - 580 ps
+     - RVT; lends 60 ps to cycle A through the macros' early clock
+   * - Cycle B: clock-to-QN 100, length mask, shift and scale 145, base and offset
+       adds 205, checks 90, setup 40
+     - 580 ps
+     - RVT, LVT where placed paths need it
+   * - Cycle B: clock-to-QN 100, 64-to-1 select from a registered index 335,
+       setup 40
+     - 475 ps
+     - RVT
+
+The macros' clock pins are fed about 60 ps ahead of the stage registers. Hold at
+the macro inputs (50 ps plus 10%) is then met by skew rather than by buffers, and
+cycle A gains the same time from cycle B. Registers at the ports stay within
+30 ps of the mean clock arrival.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The IR limit is 3% per rail at 1.25 times the power of back-to-back minimum frames
+with random payload. Static drop is linear in current, so this is 2.4% at the
+workload's own power, which is the figure that sign-off measures. Each 256 x 128
+macro is counted at 5 mW and each 256 x 64 macro at 3 mW at full read rate, 48 mW
+for the twelve. The grid is M1 and M2 rails, M5, M6 and M7 straps, and an M8 and
+M9 mesh fed from bumps on a 50 um pitch with VDD and VSS in a checkerboard.

@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it with the kit's Liberty and LEF figures. A second
+review of the plan followed and added cases S1 to S6. Each row gives the failing
+case, its severity, the fix that the specification now carries, and the bench run
+or run record that covers it. Bench runs are named by their ``+test=`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Cycle A held the index add, the key select and the compare: 240 ps of
+       macro clock-to-output, 200 of add, 335 of select and 185 of compare come
+       to about 1,010 ps against about 810 available.
+     - serious
+     - Cycle A does only the index adds and the key and length byte selects, and
+       registers them. Mask, compare and pick move to cycle B. LVT on the cone,
+       and the macros' clock about 60 ps early.
+     - placed timing at SS, read path by path in the run records
+   * - R2
+     - Aligning the whole window by the offset takes 3,072 AO22 cells a stage and
+       is ready at about 500 ps, later than the macro data.
+     - serious
+     - No window alignment. Each of the six byte selects of a stage takes its own
+       7-bit index.
+     - cell count of the first synthesis against the planned size
+   * - R3
+     - The next-offset path, priced without clock-to-output, mask, shift and
+       scale, is about 1,120 ps flop to flop.
+     - serious
+     - The length byte is selected in cycle A and registered. Cycle B does mask,
+       shift, scale, the base and offset adds and the checks, about 580 ps.
+     - placed timing at SS
+   * - R4
+     - The next state travels about 150 um to the far ends of the next column's
+       macros, not 60.
+     - moderate
+     - The budget carries a 110 ps fork. Collar muxes and ring write data sit at
+       the address pins, and the macros' early clock branch runs along the north
+       and south edges.
+     - placed timing of the cycle B address paths; clock arrivals after the tree
+   * - R5
+     - With no TRST and TCK idle, a TAP that powers up with the start asserted
+       launches BIST after the core reset, dropping traffic and zeroing all tables.
+     - serious
+     - The core takes only a rising edge of the start seen after its own reset
+       (detector reset to 1). See also S4 and S5.
+     - ``tap_powerup``; four-state reset simulation
+   * - R6
+     - A ring reset cleared the initial states held in the ring domain, and cleared
+       held data while the core's synchronizer still showed the request.
+     - serious
+     - All configuration lives in the core domain and no reset clears it. A ring
+       reset clears only request and handshake state, never the held data. The core
+       copies the request before it acts.
+     - ``ring_reset``
+   * - R7
+     - BIST during traffic let a pending ring write take a BIST cycle, and left zero
+       tables live with ``out_valid`` 1.
+     - serious
+     - A BIST start clears parse enable and every valid bit in flight, and holds
+       ring accesses until done.
+     - ``bist``
+   * - R8
+     - A second write to a busy node was dropped or tore the first entry.
+     - moderate
+     - One access per node, a response for every command, ``busy`` for a command
+       that finds its node busy, and a pacing rule.
+     - ``ring_load``
+   * - R9
+     - A 6-bit index wrapped at 64, an IPv4 IHL of 0 gave a zero-length header, and
+       an unfinished parse raised no error.
+     - moderate
+     - 7-bit indices checked against 64 and ``in_length``, a length rule with a base
+       and a minimum, and a depth error.
+     - ``errors``
+   * - R10
+     - The idle-slot rate was overstated: 1.190 Gpps of 1.2 G slots leaves one in
+       126, not 120.
+     - minor
+     - Corrected in the specification.
+     - ``workload``
+   * - S1
+     - An offset of 142 wrapped to 14 in 7 bits, and the next stage read TCP ports
+       from the IPv6 header with no error.
+     - serious
+     - Indices are computed at full width and never wrap. The packet offset is
+       carried at 14 bits, and an offset of 64 or more puts every index out of the
+       window.
+     - ``errors`` (segment routing case)
+   * - S2
+     - After a ring reset, the acknowledge of an old access completed a new
+       command that was never performed.
+     - serious
+     - The core finishes an access whose request fell without acknowledging it,
+       and takes the next rise as new. The node answers ``busy`` while it still
+       sees the old acknowledge.
+     - ``ring_reset``
+   * - S3
+     - During shift the macros are written from shifting flops, so their read data
+       is unknown at capture and scan cannot test the logic behind ``rd_out``.
+     - serious
+     - ``scan_mode`` holds every table write enable at 0. Tables are loaded before
+       scan, and pattern generation treats the macros as read-only.
+     - case analysis in the capture mode; four-state simulation
+   * - S4
+     - With the start as a toggling level and only rising edges taken, every
+       second start was ignored and the status still showed the earlier pass.
+     - serious
+     - The TAP sends a start pulse one TCK period long, and the core takes its
+       rising edge.
+     - ``bist`` (second start)
+   * - S5
+     - A TMS reset after power-up could pass Update-DR with MBIST_START loaded and
+       start BIST after the tables were loaded.
+     - serious
+     - MBIST_START selects a 32-bit register, and Update-DR starts BIST only when it
+       holds a fixed code.
+     - ``tap_powerup``
+   * - S6
+     - A node's response collided with a command passing through it, since the
+       ring cannot stall.
+     - moderate
+     - The pacing rule allows one command outstanding on the whole ring.
+     - specification; ``ring_load``
