@@ -1,0 +1,120 @@
+# Gien-PRS flow rules
+
+SHELL := bash
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+export SYNTH_DIR FLOW_DIR THREADS FLOW_HOME
+
+RTL_FILES := rtl/prs_pkg.sv $(filter-out rtl/prs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC := constraints/func.sdc constraints/clocks.sdc constraints/interfaces.sdc constraints/ring_crossings.sdc
+FLOW_COMMON := flow/settings.tcl flow/checks.tcl
+export RTL_FILES
+
+# A stage runs again only when the content of its inputs changes. Each stage's .sum holds the sums of
+# its inputs and is rewritten only when they differ, so its date moves only then.
+define content_sum
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run one stage script into its log, and show the end of the log if it fails
+define run_stage
+	@echo "Running $(1)"
+	@$(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }
+	@grep -h "^\(Outline\|Columns\|Bumps\|Scan\|Constraints\|Macros\|Supplies\|Timing\): " $(FLOW_DIR)/$(2).log || true
+endef
+
+.PHONY: FORCE synth floorplan pdn taps scan_swap place stitch detail_place picture flow ci_flow \
+        check_floorplan check_floorplan_catches vt_share vt_share_catches flow_guards_catch
+
+synth: $(SYNTH_DIR)/gien_prs.v
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+taps: $(FLOW_DIR)/3_taps.odb
+scan_swap: $(FLOW_DIR)/4_scan_swap.odb
+place: $(FLOW_DIR)/5_global_place.odb
+stitch: $(FLOW_DIR)/6_scan_stitch.odb
+detail_place: $(FLOW_DIR)/7_detail_place.odb
+picture: $(FLOW_DIR)/gien_prs.png
+flow: detail_place picture check_floorplan vt_share
+
+# CI runs the flow through detailed placement. The stitching stage, right after global placement, fails on
+# an unconstrained endpoint, a constraint name that matches nothing, an illegal macro or an open supply.
+ci_flow: check_floorplan vt_share check_floorplan_catches vt_share_catches flow_guards_catch
+
+# Synthesis
+$(SYNTH_DIR)/synth.sum: $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) FORCE
+	$(content_sum)
+
+$(SYNTH_DIR)/gien_prs.v: $(SYNTH_DIR)/synth.sum
+	@echo "Running synthesis"
+	@$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/results.rpt
+
+# Layout stages
+$(FLOW_DIR)/1_floorplan.sum: $(SYNTH_DIR)/gien_prs.v flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(content_sum)
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sum
+	$(call run_stage,floorplan,1_floorplan)
+
+$(FLOW_DIR)/2_pdn.sum: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(content_sum)
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/2_pdn.sum
+	$(call run_stage,pdn,2_pdn)
+
+$(FLOW_DIR)/3_taps.sum: $(FLOW_DIR)/2_pdn.odb flow/taps.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(content_sum)
+$(FLOW_DIR)/3_taps.odb: $(FLOW_DIR)/3_taps.sum
+	$(call run_stage,taps,3_taps)
+
+$(FLOW_DIR)/4_scan_swap.sum: $(FLOW_DIR)/3_taps.odb flow/scan_swap.tcl flow/netlist.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(content_sum)
+$(FLOW_DIR)/4_scan_swap.odb: $(FLOW_DIR)/4_scan_swap.sum
+	$(call run_stage,scan_swap,4_scan_swap)
+
+$(FLOW_DIR)/5_global_place.sum: $(FLOW_DIR)/4_scan_swap.odb flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(content_sum)
+$(FLOW_DIR)/5_global_place.odb: $(FLOW_DIR)/5_global_place.sum
+	$(call run_stage,place,5_global_place)
+
+$(FLOW_DIR)/6_scan_stitch.sum: $(FLOW_DIR)/5_global_place.odb $(FLOW_DIR)/4_scan_swap.odb flow/stitch.tcl flow/netlist.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(content_sum)
+$(FLOW_DIR)/6_scan_stitch.odb: $(FLOW_DIR)/6_scan_stitch.sum
+	$(call run_stage,stitch,6_scan_stitch)
+
+$(FLOW_DIR)/7_detail_place.sum: $(FLOW_DIR)/6_scan_stitch.odb flow/detail_place.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$(content_sum)
+$(FLOW_DIR)/7_detail_place.odb: $(FLOW_DIR)/7_detail_place.sum
+	$(call run_stage,detail_place,7_detail_place)
+
+# Picture
+$(FLOW_DIR)/picture.sum: $(FLOW_DIR)/7_detail_place.odb flow/picture.tcl FORCE
+	$(content_sum)
+$(FLOW_DIR)/gien_prs.png: $(FLOW_DIR)/picture.sum
+	@echo "Drawing the layout"
+	@$(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -30 $(FLOW_DIR)/picture.log; exit 1; }
+
+# Own checks
+check_floorplan: $(FLOW_DIR)/7_detail_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/7_detail_place.def --chains $(FLOW_DIR)/scan_chains.tsv \
+	    --cells $(FLOW_DIR)/scan_cells.tsv --settings flow/settings.tcl
+
+check_floorplan_catches:
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --chains tests/cases/floorplan_bad_chains.tsv \
+	    --cells tests/cases/floorplan_bad_cells.tsv --settings flow/settings.tcl; then \
+	    echo "FAIL: the floorplan check passed a bad floorplan"; exit 1; \
+	else echo "PASS: the floorplan check caught the bad floorplan"; fi
+
+vt_share: $(FLOW_DIR)/7_detail_place.odb
+	python3 scripts/vt_share.py $(FLOW_DIR)/7_detail_place.def
+
+vt_share_catches:
+	@if python3 scripts/vt_share.py tests/cases/vt_share_bad.def; then \
+	    echo "FAIL: the Vt check passed a netlist over the SLVT ceiling"; exit 1; \
+	else echo "PASS: the Vt check caught the SLVT share"; fi
+
+flow_guards_catch: $(FLOW_DIR)/6_scan_stitch.odb
+	@$(PNR_RUN) tests/flow_guards.tcl > $(FLOW_DIR)/guards.log 2>&1 || { grep -h "^\(PASS\|FAIL\|Guards\)" $(FLOW_DIR)/guards.log; tail -3 $(FLOW_DIR)/guards.log; exit 1; }
+	@grep -h "^\(PASS\|FAIL\|Guards\)" $(FLOW_DIR)/guards.log

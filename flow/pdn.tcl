@@ -1,0 +1,103 @@
+# Power grid
+
+source flow/settings.tcl
+open_stage $build/1_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+
+# Center the bump mesh
+# Bumps stand on a square grid with VDD and VSS alternating in both directions, so every bump row
+# and column carries a strap of each net, side by side under the bump.
+set mesh_spacing 2.0
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set columns [expr {int(double([$die dx]) / $dbu / $bump_pitch)}]
+set bump_rows [expr {int(double([$die dy]) / $dbu / $bump_pitch)}]
+set first_x [expr {double([$die dx]) / $dbu / 2.0 - ($columns - 1) * $bump_pitch / 2.0}]
+set first_y [expr {double([$die dy]) / $dbu / 2.0 - ($bump_rows - 1) * $bump_pitch / 2.0}]
+set x_offset [expr {fmod($first_x - ($mesh_width + $mesh_spacing) / 2.0 - double([$core xMin]) / $dbu, $bump_pitch)}]
+set y_offset [expr {fmod($first_y - ($mesh_width + $mesh_spacing) / 2.0 - double([$core yMin]) / $dbu, $bump_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $y_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $x_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's own M6 to M7 cuts stand closer than the kit's via spacing allows.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# pdngen's own M8 to M9 cuts break the kit's rules in the GDS.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grids
+# M5 straps cross each macro and land on its M4 supply stripes.
+# The grid's halo is half that of the rows, so the core straps still reach the first rail beside a macro.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} -halo [expr {$macro_halo / 2.0}]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# Record the bump feed points
+# Each bump feeds its net's M9 strap wherever the strap runs under the bump's pad, so the points
+# are spread along the strap over the pad's height.
+proc strap_centers {net_name layer_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set centers {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+                lappend centers [expr {double([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+    lsort -real -unique $centers
+}
+set straps(VDD) [strap_centers VDD M9]
+set straps(VSS) [strap_centers VSS M9]
+set sources [open $build/power_sources.toml w]
+puts $sources "# Bump feed points for \[power\] sources, layer, x and y in um"
+foreach net {VDD VSS} parity {0 1} {
+    set points {}
+    for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $bump_rows} {incr j} {
+            if {($i + $j) % 2 != $parity} {
+                continue
+            }
+            set x [expr {$first_x + $i * $bump_pitch}]
+            set y [expr {$first_y + $j * $bump_pitch}]
+            set nearest [lindex $straps($net) 0]
+            foreach center $straps($net) {
+                if {abs($center - $x) < abs($nearest - $x)} {
+                    set nearest $center
+                }
+            }
+            for {set along -2} {$along <= 2} {incr along} {
+                lappend points [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $along * $bump_pad / 4.0}]]
+            }
+        }
+    }
+    puts $sources "sources.$net = \[[join $points {, }]\]"
+    puts "Bumps: $net fed at [llength $points] points under [expr {[llength $points] / 5}] bumps"
+}
+close $sources
+
+write_db $build/2_pdn.odb

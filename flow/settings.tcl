@@ -1,0 +1,90 @@
+# Gien-PRS flow settings
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_DIR)
+set synth_netlist $::env(SYNTH_DIR)/gien_prs.v
+set flow_sdc constraints/func.sdc
+
+set_thread_count $::env(THREADS)
+
+# Kit views
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef]
+set lib_dir $platform/lib/NLDM
+set liberty_files {}
+foreach vt {RVT LVT SLVT} {
+    lappend liberty_files \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend liberty_files $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
+
+# Cells barred from layout
+# SLVT is kept back for the paths that still fail once the clock tree is built.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICG*}
+
+# Floorplan
+set utilization 0.47
+set core_margin 1.08
+set macro_halo 2.0
+set edge_band_share 0.5
+set pin_margin 2.0
+
+# Power grid
+set bump_pitch 50.0
+set bump_pad 16.0
+set mesh_width 1.6
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Placement
+set place_density 0.60
+
+# Scan
+set scan_chains 16
+set scan_hop_limit 25.0
+# Chains are ordered for shorter hops than the limit, since legalization still moves the cells.
+set scan_hop_target 20.0
+set lockup_cell DLLx1_ASAP7_75t_R
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+proc read_libraries {} {
+    global liberty_files
+    foreach lib $liberty_files {
+        read_liberty $lib
+    }
+}
+
+proc set_layout_parasitics {} {
+    global platform
+    source $platform/setRC.tcl
+    # The kit prices clock wires at 51 ohm/um, which fits no layer. Clock leaves run on M5 and M6.
+    set_wire_rc -clock -layers {M5 M6}
+    # The kit's LEF gives M8 and M9 no resistance, which stops any drop analysis. These are the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc open_stage {db} {
+    global flow_sdc dont_use_cells signal_layers clock_layers
+    read_libraries
+    read_db $db
+    read_constraints $flow_sdc
+    set_layout_parasitics
+    set_dont_use $dont_use_cells
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+source flow/checks.tcl
