@@ -1,0 +1,18 @@
+# Tool command lines
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# Floorplan, placement and the layout's own Tcl
+PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
+
+# Layout pictures; the router draws none, so the open tool reads the DEF
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# Simulation in four states
+SIM_RUN = poppy sim
+
+# Equivalence of a netlist with the RTL
+EQUIV_RUN = eqcheck
