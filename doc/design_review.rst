@@ -131,3 +131,7 @@ or run record that covers it. Bench runs are named by their ``+test=`` value.
      - moderate
      - The pacing rule allows one command outstanding on the whole ring.
      - specification; ``ring_load``
+
+The first synthesis set the stage count to five (see the run records). The
+findings above were worked at six stages; each holds, with its fix, at any count
+from five to seven, since every stage is built and timed alike.

@@ -2,7 +2,7 @@ Gien-PRS interface
 ==================
 
 Gien-PRS takes one packet per core clock cycle from the port group's calendar and
-sends a fixed-width header vector east exactly 15 cycles later. This page gives
+sends a fixed-width header vector east exactly 13 cycles later. This page gives
 everything that can be seen at the ports: the packet and vector buses, the table
 entry, the configuration ring, the TAP and the scan ports, and the outcome wherever
 two requests meet on one resource. The behaviour behind it is in the
@@ -61,7 +61,7 @@ except ``tap_tdo``, which changes on the falling edge of ``tap_tck``.
      - A parsed packet is on the bus in this cycle.
    * - ``out_vector``
      - out
-     - 432
+     - 360
      - core
      - Header vector, one 72-bit slice per parse stage.
    * - ``out_payload_offset``
@@ -160,7 +160,7 @@ reordered.
 A packet is accepted only while parse enable is 1 and the core is out of reset.
 Otherwise ``in_valid`` is ignored and nothing comes out for that cycle.
 
-The vector holds one slice per stage. Stage *k* (1 to 6) writes
+The vector holds one slice per stage. Stage *k* (1 to 5) writes
 ``out_vector[72k-1:72k-72]``:
 
 .. list-table::
@@ -306,9 +306,9 @@ Configuration ring
 ------------------
 
 The ring carries 32-bit words, one per ``ring_clk`` cycle with ``ring_in_valid``
-high. It passes through seven nodes in order, node 0 then nodes 1 to 6, and leaves
+high. It passes through six nodes in order, node 0 then nodes 1 to 5, and leaves
 on ``ring_out``. A word that a node does not take is passed on one ring cycle
-later, so a word that no node takes appears on ``ring_out`` seven cycles after it
+later, so a word that no node takes appears on ``ring_out`` six cycles after it
 entered.
 
 Word formats
@@ -330,13 +330,13 @@ The first word of a command or response is its header:
      - Command: 1 write, 2 read. Response: 1 done, 2 data, 3 busy.
    * - 27:24
      - ``node``
-     - 0 to 6. A command for any other node is passed through by every node.
+     - 0 to 5. A command for any other node is passed through by every node.
    * - 23:8
      - reserved
      - Write 0. Copied into the response.
    * - 7:0
      - ``addr``
-     - Table state (nodes 1 to 6) or register (node 0).
+     - Table state (nodes 1 to 5) or register (node 0).
 
 The data words follow the header in consecutive ring cycles, lowest bits first:
 
@@ -345,7 +345,7 @@ The data words follow the header in consecutive ring cycles, lowest bits first:
 
    * - Message
      - Words after the header
-   * - Write to node 1 to 6
+   * - Write to node 1 to 5
      - 6: entry bits 31:0, 63:32, ... 191:160
    * - Write to node 0
      - 1: the register value in bits 7:0
@@ -353,14 +353,18 @@ The data words follow the header in consecutive ring cycles, lowest bits first:
      - none
    * - Response done or busy
      - none
-   * - Response data from node 1 to 6
+   * - Response data from node 1 to 5
      - 6, as for a write
    * - Response data from node 0
      - 1: the register value in bits 7:0, upper bits 0
 
-A node takes a command whose ``node`` field is its own and passes nothing of it
-on. A command whose words are not consecutive, or that is cut by a response word,
-is dropped without a response. Every command that a node takes gets exactly one
+Every node follows the framing of all messages, its own and others': a header is
+followed by one data word when its ``node`` field is 0 and by six otherwise, for
+writes and data responses alike, and a word after a gap is read as a header. A
+node takes a command whose ``node`` field is its own and passes nothing of it on.
+A command whose words are not consecutive is dropped without a response. A command
+with an ``op`` other than write or read is not taken and comes back on
+``ring_out``. Every command that a node takes gets exactly one
 response from that node, sent once the access is done: ``done`` for a write, and
 ``data`` for a read. The response header repeats the command's node and address
 fields, with ``resp`` set.
@@ -388,7 +392,7 @@ Node 0 registers
      - reads 0, writes ignored
      -
 
-Nodes 1 to 6 address stage 1 to 6's table. Neither reset changes the tables or the
+Nodes 1 to 5 address stage 1 to 5's table. Neither reset changes the tables or the
 initial states. At power-up they are unknown until written.
 
 Pacing rule
@@ -399,9 +403,11 @@ next command only after the last word of the previous command's response has lef
 ``ring_out``. A response can take any number of ring cycles, because a table access
 waits for an idle slot of the packet calendar and for the end of memory BIST.
 
-If the host breaks this rule, words are lost. A node that is sending a response
-drops the words that arrive meanwhile, and a node that still holds an access
-answers a new command for itself with ``busy`` and does not perform it.
+A node starts its response only between messages that pass through it. If the
+host breaks the pacing rule, words are lost: a message whose header reaches a node
+while the node sends a response is dropped whole. A node that still holds an
+access answers a new command for itself with ``busy`` in the ring cycle after the
+header, takes the rest of that command off the ring, and does not perform it.
 
 TAP
 ---
@@ -445,10 +451,10 @@ MBIST_STATUS bits:
      - done: BIST has finished since the last start or core reset
    * - 2
      - pass: done, and no macro failed
-   * - 14:3
+   * - 12:3
      - fail, one per macro: bit 3 + 2(k-1) is stage *k*'s 256 x 128 macro and
        bit 4 + 2(k-1) its 256 x 64 macro
-   * - 15
+   * - 15:13
      - 0
 
 Pass and fail are valid only while done is 1, and read 0 otherwise.

@@ -5,8 +5,8 @@ Gien-PRS is the packet header parser for one 800 Gb/s port group of a 51.2 Tb/s
 switch. The switch holds 64 of them. Each cycle of its 1.2 GHz core clock, the
 port group's calendar can hand it one packet: a valid bit, the ingress port, the
 length and the first 64 bytes (the window). The parser walks the protocol graph
-one header per stage and sends a 432-bit header vector, the payload offset and
-the error bits east to the match-action stage, exactly 15 cycles later.
+one header per stage and sends a 360-bit header vector, the payload offset and
+the error bits east to the match-action stage, exactly 13 cycles later.
 
 The ports, the table entry, the ring formats and the TAP registers are given in
 :doc:`interface`. This page says what the block does with them and how its sizes
@@ -97,8 +97,8 @@ The header length in bytes is::
     length = len_base + (((len_byte & len_mask) >> len_shift) << len_scale)
 
 and the next offset is the offset plus that length. With ``len_mask`` at 0 the
-length is ``len_base``. The length reaches at most 2,295 bytes, so six headers
-reach at most 13,770 and the 14-bit offset never overflows. Some examples:
+length is ``len_base``. The length reaches at most 2,295 bytes, so even seven headers
+reach at most 16,065, and the 14-bit offset never overflows. Some examples:
 
 .. list-table::
    :header-rows: 1
@@ -168,29 +168,31 @@ A packet moves one register stage each cycle and never waits.
    * - 2
      - ingress
      - initial state, drive stage 1's table address
-   * - 3, 5, ... 13
+   * - 3, 5, ... 11
      - stage *k*, cycle A
      - entry, index adds, key and length byte selects
-   * - 4, 6, ... 14
+   * - 4, 6, ... 12
      - stage *k*, cycle B
      - match, next state to stage *k* + 1, next offset, fields, checks
-   * - 15
+   * - 13
      - output unit
      - errors, vector, register ``out_*``
 
 With ``NUM_STAGES`` stages the latency is 2 x ``NUM_STAGES`` + 3 cycles, the
 vector is 72 x ``NUM_STAGES`` bits and there are 2 x ``NUM_STAGES`` macros.
-``NUM_STAGES`` is 6, and may be set from 5 to 7. The latency bound of the
-requirements is 15 cycles, met exactly at 6 stages.
+``NUM_STAGES`` may be set from 5 to 7, and is 5, the count whose size comes
+nearest the planned 52,000 cells (see the run records). The block therefore has
+five stages, ten macros, a 360-bit vector and a fixed latency of 13 cycles,
+inside the 15-cycle bound of the requirements.
 
 The macros' own input registers are the pipeline register between cycle B of one
 stage and cycle A of the next. The wire from a macro's ``rd_out`` pins to the
 index adders and byte selects therefore cannot be pipelined away, and that logic
 is placed against the ``rd_out`` pins.
 
-The window is carried in 13 registers of 512 bits: the input register, the
-ingress register, and the A and B registers of the stages (stage 6's B register
-holds no window). Each register bank is clock-gated by the valid bit of the
+The window is carried in 11 registers of 512 bits: the input register, the
+ingress register, and the A and B registers of the stages (the last stage's B
+register holds no window). Each register bank is clock-gated by the valid bit of the
 packet that it takes in, so the window toggles only when a packet moves.
 
 Configuration
@@ -211,6 +213,15 @@ node keeps it stable until the acknowledge. The core then:
 #. lowers the acknowledge when it sees the request fall.
 
 The node sends its response when it sees the acknowledge, then drops its request.
+The core keeps one register for the copied write data and the read data, since an
+access is either one or the other.
+
+If the request falls before the access is done, because a ring reset withdrew it,
+the core finishes the access without acknowledging it and takes the next rise as a
+new request. A ring reset also clears the node's acknowledge synchronizer. The core
+drops its acknowledge within four core cycles of seeing the request fall, well
+inside one ring cycle, so a stale acknowledge cannot be seen after a ring reset.
+This relies on ``core_clk`` being at least four times as fast as ``ring_clk``.
 A table access is made in a cycle in which no live packet needs the table, that
 is, when the unit in front of the stage has no packet in its address cycle, and
 never while memory BIST runs. The calendar of eight 100GbE ports at minimum
@@ -259,10 +270,10 @@ sent.
 Memory BIST
 -----------
 
-One March C- controller tests all 12 macros at the core clock:
+One March C- controller tests all ten macros at the core clock:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with all-0
 and all-1 words. That is 10 x 256 = 2,560 operations, about 2.2 us. The
-controller's command passes one register per stage on its way to the six
+controller's command passes one register per stage on its way to the five
 collars, and each collar compares its two macros' read data beside the macros
 and keeps a sticky fail bit for each.
 
@@ -416,6 +427,6 @@ Power and IR drop
 The IR limit is 3% per rail at 1.25 times the power of back-to-back minimum frames
 with random payload. Static drop is linear in current, so this is 2.4% at the
 workload's own power, which is the figure that sign-off measures. Each 256 x 128
-macro is counted at 5 mW and each 256 x 64 macro at 3 mW at full read rate, 48 mW
-for the twelve. The grid is M1 and M2 rails, M5, M6 and M7 straps, and an M8 and
+macro is counted at 5 mW and each 256 x 64 macro at 3 mW at full read rate, 40 mW
+for the ten. The grid is M1 and M2 rails, M5, M6 and M7 straps, and an M8 and
 M9 mesh fed from bumps on a 50 um pitch with VDD and VSS in a checkerboard.
