@@ -16,3 +16,6 @@ SIM_RUN = poppy sim
 
 # Equivalence of a netlist with the RTL
 EQUIV_RUN = eqcheck
+
+# Equivalence of a netlist with the RTL: tools/equiv.sh NETLIST OUT_DIR
+EQUIV_JOB = tools/equiv.sh
