@@ -30,3 +30,86 @@ equiv_catches: $(FLOW_DIR)/7_detail_place.odb
 	@if grep -q "the netlist differs from the RTL" $(BUILD)/equiv_bad/log; then \
 	    echo "PASS: equivalence caught the changed gate"; \
 	else echo "FAIL: equivalence did not find the changed gate"; tail -3 $(BUILD)/equiv_bad/log; exit 1; fi
+
+# Test scripts on netlists
+# They take the final netlist, chain file and layout unless told otherwise, as in
+# make scan_shift TEST_NETLIST=build/flow/7_detail_place.v
+TEST_DIR := $(BUILD)/tests
+TEST_NETLIST ?= $(FLOW_DIR)/final.v
+TEST_CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
+TEST_DEF ?= $(FLOW_DIR)/final.def
+CELL_MODELS := $(TEST_DIR)/cells.v
+RAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+NETLIST_TESTS ?= bist
+RESET_X_SEEDS ?= 1 2 3
+RESET_X_PASS := Reset X: [0-9]+ samples, 0 failures
+
+.PHONY: scan_shift scan_shift_catches reset_x reset_x_catches netlist_bist chain_report chain_report_catches
+
+$(CELL_MODELS): tests/netlist_cells.py tests/models/tap_flops.v
+	@python3 tests/netlist_cells.py $@ --own tests/models/tap_flops.v
+
+# Shift a pattern through every chain
+scan_shift: $(CELL_MODELS)
+	python3 tests/scan_shift.py --netlist $(TEST_NETLIST) --chains $(TEST_CHAINS) --cells $(CELL_MODELS) \
+	    --out $(TEST_DIR)/scan_shift --run "$(call SIM_CELLS_JOB,$(TEST_DIR)/scan_shift/files.f,scan_shift_tb)"
+
+# A netlist with two scan inputs swapped in chain 5 must fail there alone
+scan_shift_catches: $(CELL_MODELS)
+	@mkdir -p $(TEST_DIR)/scan_shift_bad
+	@python3 tests/swap_scan_inputs.py $(TEST_NETLIST) $(TEST_CHAINS) tests/cases/scan_shift_swap.tsv \
+	    $(TEST_DIR)/scan_shift_bad/net.v
+	@python3 tests/scan_shift.py --netlist $(TEST_DIR)/scan_shift_bad/net.v --chains $(TEST_CHAINS) \
+	    --cells $(CELL_MODELS) --out $(TEST_DIR)/scan_shift_bad \
+	    --run "$(call SIM_CELLS_JOB,$(TEST_DIR)/scan_shift_bad/files.f,scan_shift_tb)" \
+	    > $(TEST_DIR)/scan_shift_bad/run.log 2>&1 || true
+	@if grep -Eq "^FAIL  chain +5:" $(TEST_DIR)/scan_shift_bad/run.log && \
+	    grep -q "Scan shift: 15 passed, 1 failed" $(TEST_DIR)/scan_shift_bad/run.log; then \
+	    echo "PASS: the scan shift caught the swapped scan inputs in chain 5"; \
+	else echo "FAIL: the scan shift did not catch the swapped scan inputs"; tail -5 $(TEST_DIR)/scan_shift_bad/run.log; exit 1; fi
+
+# No control output unknown after reset, from X on the RTL and on the netlist, whose TAP flops start at random
+reset_x: $(CELL_MODELS)
+	python3 tests/simulate.py --out $(TEST_DIR)/reset_x/rtl --passing "$(RESET_X_PASS)" \
+	    --run "$(call SIM_CELLS_JOB,$(TEST_DIR)/reset_x/rtl/files.f,reset_x_tb)" \
+	    tests/reset_x_tb.sv $(RTL_FILES) $(CELL_MODELS) $(RAM_MODELS)
+	@status=0; for seed in $(RESET_X_SEEDS); do \
+	    python3 tests/simulate.py --out $(TEST_DIR)/reset_x/netlist_$$seed --passing "$(RESET_X_PASS)" \
+	        --run "$(call SIM_CELLS_JOB,$(TEST_DIR)/reset_x/netlist_$$seed/files.f,reset_x_tb)" --plusarg +seed=$$seed \
+	        tests/reset_x_tb.sv rtl/prs_pkg.sv $(CELL_MODELS) $(RAM_MODELS) $(TEST_NETLIST) || status=1; \
+	done; exit $$status
+
+# A run that skips the TAP reset must fail on an unknown tap_tdo
+reset_x_catches: $(CELL_MODELS)
+	@python3 tests/simulate.py --out $(TEST_DIR)/reset_x_bad --passing "$(RESET_X_PASS)" --plusarg +skip_tap_reset \
+	    --run "$(call SIM_CELLS_JOB,$(TEST_DIR)/reset_x_bad/files.f,reset_x_tb)" \
+	    tests/reset_x_tb.sv $(RTL_FILES) $(CELL_MODELS) $(RAM_MODELS) > $(TEST_DIR)/reset_x_bad.log 2>&1 || true
+	@if grep -q "^FAIL .*tap_tdo is unknown" $(TEST_DIR)/reset_x_bad.log && \
+	    ! grep -Eq "$(RESET_X_PASS)" $(TEST_DIR)/reset_x_bad.log; then \
+	    echo "PASS: the reset test caught the skipped TAP reset"; \
+	else echo "FAIL: the reset test passed without a TAP reset"; tail -5 $(TEST_DIR)/reset_x_bad.log; exit 1; fi
+
+# Memory BIST through the TAP, and any other bench test, on the netlist
+netlist_bist: $(CELL_MODELS)
+	@status=0; for test in $(NETLIST_TESTS); do \
+	    python3 tests/netlist_bench.py --netlist $(TEST_NETLIST) --cells $(CELL_MODELS) --test $$test \
+	        --out $(TEST_DIR)/netlist_bench/$$test \
+	        --run "$(call SIM_CELLS_JOB,$(TEST_DIR)/netlist_bench/$$test/files.f,gien_prs_tb)" \
+	        || status=1; \
+	done; exit $$status
+
+# Chain report and the hand-off chain definitions
+chain_report:
+	python3 scripts/chain_report.py --chains $(TEST_CHAINS) --def $(TEST_DEF) \
+	    --report $(FLOW_DIR)/scan_chains.rpt --handoff $(FLOW_DIR)/scan_chains.def
+
+# Chains with four faults must fail on each
+chain_report_catches:
+	@mkdir -p $(TEST_DIR)/chain_report_bad
+	@python3 scripts/chain_report.py --chains tests/cases/chain_report_bad.tsv --def tests/cases/chain_report_bad.def \
+	    --report $(TEST_DIR)/chain_report_bad/scan_chains.rpt --handoff $(TEST_DIR)/chain_report_bad/scan_chains.def \
+	    --command "make chain_report_catches" > $(TEST_DIR)/chain_report_bad/run.log 2>&1 || true
+	@if [ "$$(grep -c '^FAIL' $(TEST_DIR)/chain_report_bad/run.log)" = 4 ] && \
+	    grep -q "Chain report: 2 passed, 4 failed" $(TEST_DIR)/chain_report_bad/run.log; then \
+	    echo "PASS: the chain report caught the imbalance, the long hop, the missing lockup and the broken link"; \
+	else echo "FAIL: the chain report missed a fault"; grep "^\(PASS\|FAIL\)" $(TEST_DIR)/chain_report_bad/run.log; exit 1; fi
