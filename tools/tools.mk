@@ -19,3 +19,6 @@ EQUIV_RUN = eqcheck
 
 # Equivalence of a netlist with the RTL: tools/equiv.sh NETLIST OUT_DIR
 EQUIV_JOB = tools/equiv.sh
+
+# Simulation with the kit's cell models, their timing paths and checks left out: $(call SIM_CELLS_JOB,FILE_LIST,TOP)
+SIM_CELLS_JOB = $(SIM_RUN) --threads $(THREADS) --build-threads $(THREADS) -nospecify -f $(1) --top $(2)
