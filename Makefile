@@ -5,10 +5,35 @@ include flow/flow.mk
 
 SIGNOFF := signoff run signoff/gien_prs.toml -j $(THREADS)
 
-.PHONY: ci bench early equiv equiv_catches
+.PHONY: ci bench bench_sim tables tables_catches early equiv equiv_catches
 
 # Checks of every landing
-ci: bench ci_flow equiv equiv_catches early
+ci: tables tables_catches bench ci_flow equiv equiv_catches early
+
+# Table images, which are committed, must match the protocol graph
+tables:
+	tclsh tests/tablegen.tcl tests/cases/protocol_graph.txt $(BUILD)/tables
+	@for file in $(BUILD)/tables/*.hex; do cmp -s <(tail -n +2 $$file) <(tail -n +2 tb/tables/$$(basename $$file)) || \
+	    { echo "FAIL: tb/tables/$$(basename $$file) differs from the protocol graph"; exit 1; }; done
+	@echo "PASS: the table images match the protocol graph"
+
+# A graph that overflows a table must be refused
+tables_catches:
+	@mkdir -p $(BUILD)/tables_bad
+	@if tclsh tests/tablegen.tcl tests/cases/protocol_graph_overflow.txt $(BUILD)/tables_bad > $(BUILD)/tables_bad.log 2>&1; then \
+	    echo "FAIL: the table compiler accepted a graph that does not fit"; exit 1; fi
+	@grep -q "does not fit" $(BUILD)/tables_bad.log && echo "PASS: the table compiler refused the overflowing graph"
+
+# Every bench run in the four-state simulator
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
+bench_sim:
+	@mkdir -p $(BUILD)/bench_sim
+	@status=0; for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-z0-9_=\n' '_'); \
+	    $(call BENCH_SIM_JOB,$$args) > $(BUILD)/bench_sim/$$name.log 2>&1; \
+	    if [ "$$(tail -1 $(BUILD)/bench_sim/$$name.log)" = "BENCH PASS" ]; then echo "PASS  $$args"; \
+	    else echo "FAIL  $$args"; status=1; fi; \
+	done; exit $$status
 
 # Bench, design and lock through sign-off
 bench:
