@@ -26,12 +26,14 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {"top": "gien_prs_tb", "files": ["tb/prs_model.sv", "tb/gien_prs_tb.sv"], "inc": [], "data": ["tb/tables"], "seconds": 10, "timescale": "1ns/1ps",
+            "plusargs": ["+test=workload", "+test=mix", "+test=errors", "+test=ring_load", "+test=core_reset", "+test=ring_reset",
+                         "+test=tap_reset", "+test=tap_powerup", "+test=tap_powerup +tap_untouched +seed=2", "+test=bist", "+test=update"]},
   "spec": "doc/specification.rst",
   "model": "tb/prs_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "packets_per_cycle", "claimed": 1.0},
   "lineage": {"kind": "own", "documents": []}
 }

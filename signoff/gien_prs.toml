@@ -40,3 +40,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps flops for scan flops and stitches the chains after synthesis; the RTL has the scan ports with each output gated by scan_en"
+
+# Power from the sustained window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
