@@ -134,7 +134,7 @@ except ``tap_tdo``, which changes on the falling edge of ``tap_tck``.
      - in
      - 1
      - static
-     - Test mode. Bypasses the reset synchronizers and blocks every table write.
+     - Test mode. Lets the reset pins act at once and blocks every table write.
    * - ``scan_in``
      - in
      - 16

@@ -238,7 +238,9 @@ own domain by a two-flop reset synchronizer. If ``core_rst_n`` falls in the cycl
 that ends at edge *E*, the core is in reset from edge *E* + 2; if it rises in the
 cycle that ends at edge *E*, the first packet accepted is one presented in the
 cycle that ends at edge *E* + 2. The ring reset behaves in the same way on
-``ring_clk``. With ``scan_mode`` at 1 the synchronizers are bypassed.
+``ring_clk``. With ``scan_mode`` at 1 a low reset pin also resets its domain at
+once, without the synchronizer's two cycles, so the tester controls the reset;
+release still passes the synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +338,8 @@ In mbist mode the collars' BIST select is held at 1 by case analysis. The three
 clocks are asynchronous to each other, except in shift, where ``core_clk`` and
 ``ring_clk`` come from the tester in phase and are timed together.
 
-With ``scan_mode`` at 1 the reset synchronizers are bypassed and every table
-write enable is held at 0, so the tables keep what was loaded before scan and
+With ``scan_mode`` at 1 the reset pins act at once and every table write enable
+is held at 0, so the tables keep what was loaded before scan and
 pattern generation can treat the macros as read-only memories.
 
 Scan

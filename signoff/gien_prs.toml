@@ -46,3 +46,44 @@ reason = "the layout swaps flops for scan flops and stitches the chains after sy
 workload = "test=workload"
 from_ns = "sustained_from_ns"
 to_ns = "sustained_to_ns"
+
+# Lockup latches that the stitching step puts where a chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches hold a scan bit through the high phase where a chain passes between core_clk and ring_clk"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "each reset pin enters its own domain through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "with scan_mode at 1 a low reset pin resets its domain at once; the tester holds the pins steady through capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_stage[*].u_node.request", "u_node_0.request", "g_stage[*].u_node.ack", "u_node_0.ack", "u_tap.bist_start", "u_mbist.busy_q", "u_mbist.done_q"]
+to = ["g_stage[*].u_node.u_req_sync.stage1_q", "u_node_0.u_req_sync.stage1_q", "g_stage[*].u_node.u_ack_sync.stage1_q", "u_node_0.u_ack_sync.stage1_q", "u_mbist.u_start_sync.stage1_q", "u_tap.u_busy_sync.stage1_q", "u_tap.u_done_sync.stage1_q"]
+reason = "ring request and acknowledge levels, the BIST start pulse of one TCK period, and the BIST busy and done levels each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_stage[*].u_node.held_data", "g_stage[*].u_node.held_header", "g_stage[*].u_node.held_write", "u_node_0.held_data", "u_node_0.held_header", "u_node_0.held_write"]
+reason = "a node holds its command, address and data from its request until the acknowledge, and the core copies them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_stage[*].u_node.core_data", "u_node_0.core_data"]
+reason = "the core holds the read data while it acknowledges, and the node takes it only on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_stage[*].u_stage.u_table.u_collar.fail", "u_mbist.done_q"]
+to = ["u_tap.dr"]
+reason = "pass and fail stand still once BIST is done, and the TAP captures them only while its synchronized done is 1"
