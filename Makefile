@@ -35,9 +35,9 @@ bench_sim:
 	    else echo "FAIL  $$args"; status=1; fi; \
 	done; exit $$status
 
-# Bench, design and lock through sign-off
+# Bench, coverage and mutants, design and lock through sign-off
 bench:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed design in every mode
 early: $(FLOW_DIR)/7_detail_place.odb
