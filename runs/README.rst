@@ -1,0 +1,37 @@
+Run records
+===========
+
+Each run that decided something has a record beside this table. Slacks are in ps
+at SS, 0.63 V, 100 C in the functional mode unless a record says otherwise; hold
+is at FF. Area is the standard-cell area without macros, taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`001-stage-count`
+     - ``cefe44d`` + units
+     - synthesis
+     - -26 (six stages), -85 (five), estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,636 (six stages), 6,877 (five)
+   * - :doc:`002-first-placement`
+     - ``0fc8abf``
+     - detailed placement
+     - -17.8
+     - -17.8
+     - not judged (ideal clocks)
+     - not run
+     - not run
+     - see record
