@@ -118,3 +118,57 @@ vt_share_catches:
 flow_guards_catch: $(FLOW_DIR)/6_scan_stitch.odb
 	@$(PNR_RUN) tests/flow_guards.tcl > $(FLOW_DIR)/guards.log 2>&1 || { grep -h "^\(PASS\|FAIL\|Guards\)" $(FLOW_DIR)/guards.log; tail -3 $(FLOW_DIR)/guards.log; exit 1; }
 	@grep -h "^\(PASS\|FAIL\|Guards\)" $(FLOW_DIR)/guards.log
+
+# Routing stages
+# Global and detailed routing may take more threads than the other stages (make ROUTE_THREADS=8).
+ROUTE_THREADS ?= $(THREADS)
+PYTHON_EXE ?= python3
+FLOW_CLOCKED := flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_SDC)
+
+.PHONY: cts global_route detail_route eco gds routed_picture layout
+
+cts: $(FLOW_DIR)/8_cts.odb
+global_route: $(FLOW_DIR)/9_global_route.odb
+detail_route: $(FLOW_DIR)/10_detail_route.odb
+eco: $(FLOW_DIR)/11_eco.odb
+gds: $(FLOW_DIR)/final.gds
+routed_picture: $(FLOW_DIR)/gien_prs_routed.png
+layout: gds routed_picture
+
+$(FLOW_DIR)/8_cts.sum: $(FLOW_DIR)/7_detail_place.odb flow/cts.tcl $(FLOW_CLOCKED) FORCE
+	$(content_sum)
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/8_cts.sum
+	$(call run_stage,cts,8_cts)
+
+$(FLOW_DIR)/9_global_route.sum: $(FLOW_DIR)/8_cts.odb flow/global_route.tcl $(FLOW_CLOCKED) FORCE
+	$(content_sum)
+$(FLOW_DIR)/9_global_route.odb: THREADS := $(ROUTE_THREADS)
+$(FLOW_DIR)/9_global_route.odb: $(FLOW_DIR)/9_global_route.sum
+	$(call run_stage,global_route,9_global_route)
+
+$(FLOW_DIR)/10_detail_route.sum: $(FLOW_DIR)/9_global_route.odb flow/detail_route.tcl $(FLOW_CLOCKED) FORCE
+	$(content_sum)
+$(FLOW_DIR)/10_detail_route.odb: THREADS := $(ROUTE_THREADS)
+$(FLOW_DIR)/10_detail_route.odb: $(FLOW_DIR)/10_detail_route.sum
+	$(call run_stage,detail_route,10_detail_route)
+
+# The ECO stage writes final.odb, final.def and final.v, also when it has nothing to repair.
+$(FLOW_DIR)/11_eco.sum: $(FLOW_DIR)/10_detail_route.odb flow/eco.tcl $(FLOW_CLOCKED) FORCE
+	$(content_sum)
+$(FLOW_DIR)/11_eco.odb: THREADS := $(ROUTE_THREADS)
+$(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/11_eco.sum
+	$(call run_stage,eco,11_eco)
+
+# GDS
+$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/11_eco.odb flow/gds.py FORCE
+	$(content_sum)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sum
+	@echo "Merging the GDS"
+	@$(PYTHON_EXE) flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -30 $(FLOW_DIR)/gds.log; exit 1; }
+
+# Routed picture
+$(FLOW_DIR)/routed_picture.sum: $(FLOW_DIR)/11_eco.odb flow/routed_picture.tcl FORCE
+	$(content_sum)
+$(FLOW_DIR)/gien_prs_routed.png: $(FLOW_DIR)/routed_picture.sum
+	@echo "Drawing the routed layout"
+	@$(PICTURE_RUN) flow/routed_picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 || { tail -30 $(FLOW_DIR)/routed_picture.log; exit 1; }

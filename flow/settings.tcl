@@ -88,3 +88,99 @@ proc open_stage {db} {
 }
 
 source flow/checks.tcl
+
+# Modes and corners
+# Stages from the clock tree on time the functional and the shift mode at the slow and fast corners in
+# one session, so that repairs also see the scan paths' hold. The macros have a typical view only,
+# which serves both corners.
+set modes {func shift}
+set corners {SS FF}
+
+proc read_scene_libraries {} {
+    global liberty_files modes corners
+    foreach corner $corners {
+        set libraries($corner) {}
+    }
+    foreach lib $liberty_files {
+        if {[string match *fakeram* $lib]} {
+            read_liberty $lib
+            foreach corner $corners {
+                lappend libraries($corner) $lib
+            }
+            continue
+        }
+        foreach corner $corners {
+            set file [string map [list _SS_ _${corner}_] $lib]
+            read_liberty $file
+            lappend libraries($corner) $file
+        }
+    }
+    foreach mode $modes {
+        set_mode $mode
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
+        }
+    }
+    set_mode [lindex $modes 0]
+}
+
+# Read each mode's constraints
+# Behind the tree the port budgets count from the registers' mean clock arrival, which the constraints
+# find once ::clock_tree_built is set and the wires are timed.
+proc read_mode_constraints {} {
+    global modes
+    foreach mode $modes {
+        set_mode $mode
+        read_constraints constraints/$mode.sdc
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode [lindex $modes 0]
+}
+
+# Open a stage behind the clock tree, with its parasitics given as a command
+proc open_clocked_stage {db parasitics} {
+    global dont_use_cells signal_layers clock_layers
+    read_scene_libraries
+    read_db $db
+    set_layout_parasitics
+    set_dont_use $dont_use_cells
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    {*}$parasitics
+    set ::clock_tree_built 1
+    read_mode_constraints
+}
+
+# Extract the routed wires and read them into every scene
+proc read_routed_parasitics {spef} {
+    global platform modes corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    foreach mode $modes {
+        foreach corner $corners {
+            read_spef -corner ${mode}_$corner $spef
+        }
+    }
+}
+
+# Clock tree
+set clock_skew_limit 25.0
+set macro_clock_lead 60.0
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+# Hold is repaired 8 ps past zero before routing, since the routed wires took up to 9 ps of it at FF.
+set hold_margin 8.0
+
+# Global route
+set route_setup_margin 15.0
+set route_slew_margin 15
+
+# Detailed route
+# Each Vt has fillers of its own implant, which the rows need wherever that Vt stands.
+set filler_cells {}
+foreach vt {R L SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# ECO
+set eco_hold_margin 2.0

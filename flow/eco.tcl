@@ -1,0 +1,54 @@
+# Timing ECO on the routed design
+
+source flow/settings.tcl
+source flow/clock_report.tcl
+open_clocked_stage $build/10_detail_route.odb [list read_routed_parasitics $build/11_eco.before.spef]
+report_corner_classes $build/11_eco.before.rpt
+
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set limits [report_limit_violations $build/11_eco.before.limits.rpt]
+puts [format "Timing: routed design before the ECO, worst setup %.1f ps, hold %.1f ps, %d limits broken" \
+    $setup_slack $hold_slack $limits]
+
+if {$setup_slack < 0.0 || $hold_slack < 0.0 || $limits} {
+    # Repair the failing ends and limits between the rows' fillers
+    remove_fillers
+    global_route -start_incremental
+    if {$limits} {
+        repair_design -case_ports
+    }
+    repair_timing -setup -hold -setup_margin 0 -hold_margin $eco_hold_margin
+    detailed_placement
+    check_placement -verbose
+
+    # Route the touched nets
+    global_route -end_incremental
+    detailed_route -output_drc $build/11_eco.drc.rpt -verbose 1
+    if {[check_antennas -report_file $build/11_eco.antenna.rpt]} {
+        repair_antennas
+        detailed_route -output_drc $build/11_eco.drc.rpt -verbose 1
+        check_antennas -report_file $build/11_eco.antenna.rpt
+    }
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+    check_supplies 1
+} else {
+    puts "Timing: every end meets setup and hold and every limit holds, so the ECO changes nothing"
+}
+
+# Save the final design
+# The DEF is written ahead of extraction, which drops the router's patches.
+write_db $build/11_eco.odb
+write_def $build/11_eco.def
+file copy -force $build/11_eco.odb $build/final.odb
+file copy -force $build/11_eco.def $build/final.def
+write_verilog -remove_cells $filler_cells $build/final.v
+
+# Report timing on extracted wires
+read_routed_parasitics $build/final.spef
+report_limit_violations $build/11_eco.limits.rpt
+report_clock_arrivals $build/11_eco.clock.rpt
+report_corner_classes $build/11_eco.timing.rpt
+report_design_area
