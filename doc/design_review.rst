@@ -110,7 +110,7 @@ or run record that covers it. Bench runs are named by their ``+test=`` value.
      - serious
      - ``scan_mode`` holds every table write enable at 0. Tables are loaded before
        scan, and pattern generation treats the macros as read-only.
-     - case analysis in the capture mode; four-state simulation
+     - ``update`` (ring writes with ``scan_mode`` at 1 change no table)
    * - S4
      - With the start as a toggling level and only rising edges taken, every
        second start was ignored and the status still showed the earlier pass.
