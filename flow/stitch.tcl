@@ -87,6 +87,25 @@ foreach name [dict keys $cells] {
     }
 }
 
+# Put each synchronizer's first stage beside its second stage
+# Placement pulls the first stage towards the far domain; a short wire between the stages keeps the settling
+# time, and the chain can then pass from one to the other within the hop limit. Legalization finds the row.
+foreach name [dict keys $cells] {
+    if {![regexp {^(.*)stage1_q} $name -> head]} {
+        continue
+    }
+    foreach partner [dict keys $cells] {
+        if {[string first "${head}stage2_q" $partner] != 0} {
+            continue
+        }
+        set anchor [[dict get $cells $partner inst] getLocation]
+        [dict get $cells $name inst] setLocation [lindex $anchor 0] [lindex $anchor 1]
+        dict set cells $name x [dict get $cells $partner x]
+        dict set cells $name y [dict get $cells $partner y]
+        puts "Scan: $name moved beside $partner"
+    }
+}
+
 # Sweep the die once to share the cells out
 # The sweep decides which cells form a chain; each chain is ordered afterwards. In every band it climbs the
 # west half above the channel's middle, comes down the east half, goes down the west half below and comes back
@@ -566,6 +585,47 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set members [concat [lreplace $members $index $index] [list $moved]]
     }
     lset chains $chain $members
+}
+
+# Follow each synchronizer's first stage with its second stage
+# The first stage may feed nothing but its own second stage, so that flop must be the next cell of the chain.
+# The second stage trades places with the cell that followed the first stage, which keeps every chain's length.
+set second_stage {}
+foreach name [dict keys $cells] {
+    if {[regexp {^(.*)stage2_q} $name -> head]} {
+        dict set second_stage $head $name
+    }
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lindex $chains $chain]
+    if {[regexp {stage1_q} [lindex $members end]]} {
+        set members [lreverse $members]
+        lset chains $chain $members
+    }
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+        set name [lindex $members $index]
+        if {![regexp {^(.*)stage1_q} $name -> head] || ![dict exists $second_stage $head]} {
+            continue
+        }
+        set partner [dict get $second_stage $head]
+        set next [lindex $members [expr {$index + 1}]]
+        if {$next eq $partner} {
+            continue
+        }
+        for {set other 0} {$other < $scan_chains} {incr other} {
+            set where [lsearch -exact [lindex $chains $other] $partner]
+            if {$where >= 0} {
+                break
+            }
+        }
+        set other_members [lindex $chains $other]
+        lset other_members $where $next
+        lset chains $other $other_members
+        set members [lindex $chains $chain]
+        lset members [expr {$index + 1}] $partner
+        lset chains $chain $members
+        puts "Scan: $partner now follows its first stage in chain $chain"
+    }
 }
 
 # Wire the chains
