@@ -41,8 +41,13 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set a [expr {2.0 * $row_height * $row_height}]
 set b [expr {2.0 * $core_margin * $row_height}]
-set rows [expr {round((-$b + sqrt($b * $b + 4.0 * $a * $core_target)) / (2.0 * $a))}]
-set sites [expr {round((2.0 * $rows * $row_height + 2.0 * $core_margin) / $site_width)}]
+set sized_rows [expr {round((-$b + sqrt($b * $b + 4.0 * $a * $core_target)) / (2.0 * $a))}]
+set sized_sites [expr {round((2.0 * $sized_rows * $row_height + 2.0 * $core_margin) / $site_width)}]
+puts "Outline: the area asks for $sized_rows rows of $sized_sites sites; the frozen outline has $outline_rows of $outline_sites"
+
+# Use the outline frozen with the RTL
+set rows $outline_rows
+set sites $outline_sites
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
 

@@ -33,6 +33,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4_* DFFLQx4_* DFFASRHQNx
 # Floorplan
 set utilization 0.47
 set core_margin 1.08
+# The outline was fixed at RTL freeze from 47% of the synthesized area: 517 rows of 5210 sites, a core of
+# 281.34 x 139.59 um and a die of 283.50 x 141.75 um.
+set outline_rows 517
+set outline_sites 5210
 set macro_halo 2.0
 set edge_band_share 0.5
 set pin_margin 2.0
@@ -183,4 +187,4 @@ foreach vt {R L SL} {
 }
 
 # ECO
-set eco_hold_margin 2.0
+set eco_hold_margin 3.0
