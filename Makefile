@@ -3,9 +3,33 @@
 include tools/tools.mk
 include flow/flow.mk
 
+.DEFAULT_GOAL := flow
+
 SIGNOFF := signoff run signoff/gien_prs.toml -j $(THREADS)
 
-.PHONY: ci bench bench_sim tables tables_catches early equiv equiv_catches
+.PHONY: ci bench bench_sim tables tables_catches early equiv equiv_catches signoff own_checks final_floorplan
+
+# Whole level from a clean checkout: layout to GDS, the sign-off command and the project's own scripts.
+# Every part runs even when an earlier one fails, and the target fails if any did.
+signoff: layout
+	@status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
+
+# The project's own scripts on the final layout and netlist
+own_checks:
+	@status=0; \
+	for check in final_floorplan vt_share_final chain_report scan_shift reset_x netlist_bist; do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAIL: $$check"; status=1; }; \
+	done; exit $$status
+
+final_floorplan:
+	python3 scripts/check_floorplan.py --routed --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.tsv \
+	    --cells $(FLOW_DIR)/scan_cells.tsv --settings flow/settings.tcl
+
+vt_share_final:
+	python3 scripts/vt_share.py $(FLOW_DIR)/final.def
 
 # Checks of every landing
 ci: tables tables_catches bench ci_flow equiv equiv_catches early

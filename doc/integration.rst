@@ -30,11 +30,14 @@ Hand-off views
      - ``gien_prs.v``
      - the routed netlist, with scan and BIST
    * - Parasitics
-     - ``gien_prs_SS.spef``, ``gien_prs_FF.spef``
-     - extraction of the routed database
+     - ``gien_prs.spef``
+     - extraction of the routed database; the kit's extraction rules hold one
+       corner, so one file serves both timing views
    * - Constraints
      - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``
-     - ``constraints/``, as signed off
+     - ``constraints/``, as signed off, with the files that each sources written
+       in place. The port budgets call ``at_mean_arrival`` from the sign-off
+       command's ``sdc.tcl``, which the chip's timing run must source too.
    * - Scan chains
      - ``scan_chains.def``, ``scan_chains.rpt``
      - the chain report, in DEF SCANCHAINS form
@@ -92,3 +95,8 @@ whenever ``scan_en`` is 0.
 Memory BIST runs March C- on all ten macros at the core clock in about 2.2 us.
 Start it with MBIST_START and the code 0xC3A5_5A3C, then poll MBIST_STATUS for
 done and read pass and the fail bit of each macro.
+
+The timing views model the functional mode only. The router's model writer leaves
+out exceptions given with ``-to`` or ``-through``, which are the bounds on the
+clock-domain crossings, so the views time those paths more tightly than the
+block's own constraints do.

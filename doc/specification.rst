@@ -423,6 +423,33 @@ the macro inputs (50 ps plus 10%) is then met by skew rather than by buffers, an
 cycle A gains the same time from cycle B. Registers at the ports stay within
 30 ps of the mean clock arrival.
 
+Outline
+~~~~~~~
+
+The outline was fixed at RTL freeze from the first synthesis of the frozen RTL.
+The standard cells take 7,956.6 um2 with every flop counted at its scan flop's
+size, and the ten macros 10,533.6 um2, 18,490.2 um2 in all. At 47% utilization the
+core needs 39,341 um2. A core of *R* rows of 0.27 um, twice as wide as tall once
+the 1.08 um margin on each side is added, gives *R* = 517:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core, 517 rows of 5,210 sites
+     - 281.34
+     - 139.59
+     - 39,272
+   * - Die
+     - 283.50
+     - 141.75
+     - 40,186
+
+The utilization at the floorplan is then 47.08%.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 

@@ -172,3 +172,54 @@ $(FLOW_DIR)/routed_picture.sum: $(FLOW_DIR)/11_eco.odb flow/routed_picture.tcl F
 $(FLOW_DIR)/gien_prs_routed.png: $(FLOW_DIR)/routed_picture.sum
 	@echo "Drawing the routed layout"
 	@$(PICTURE_RUN) flow/routed_picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 || { tail -30 $(FLOW_DIR)/routed_picture.log; exit 1; }
+
+# Hand-off views
+# They are made from the routed files as they stand, so that asking for a view never starts a layout run.
+VIEWS_DIR := $(BUILD)/views
+VIEW_FILES := gien_prs.gds gien_prs.lef gien_prs.spef gien_prs_SS.lib gien_prs_FF.lib gien_prs.v \
+    func.sdc shift.sdc capture.sdc mbist.sdc scan_chains.def scan_chains.rpt
+export VIEWS_DIR
+
+.PHONY: views
+
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+	@echo "Views: $(VIEW_FILES) in $(VIEWS_DIR)"
+
+$(VIEWS_DIR)/gien_prs.gds: $(FLOW_DIR)/final.odb
+	@mkdir -p $(dir $@)
+	cp $(FLOW_DIR)/final.gds $@
+
+$(VIEWS_DIR)/gien_prs.v: $(FLOW_DIR)/final.odb
+	@mkdir -p $(dir $@)
+	cp $(FLOW_DIR)/final.v $@
+
+# Copy each mode's constraints with the files that it sources from constraints/ written in place
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc)
+	@mkdir -p $(dir $@)
+	@awk 'function copy(file,  line, status) { \
+	        while ((status = (getline line < file)) > 0) { \
+	            if (line ~ /^source constraints\//) copy(substr(line, 8)); else print line \
+	        } \
+	        if (status < 0) { print "cannot read " file > "/dev/stderr"; exit 1 } \
+	        close(file) } \
+	    BEGIN { copy(ARGV[1]) }' $< > $@
+
+$(VIEWS_DIR)/gien_prs.lef $(VIEWS_DIR)/gien_prs.spef &: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(dir $@)
+	@echo "Writing the abstract and parasitics"
+	@$(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/views.log 2>&1 || { tail -30 $(FLOW_DIR)/views.log; exit 1; }
+
+# The timing models leave out the board's driving cell, which write_timing_model would add to every arc.
+$(FLOW_DIR)/views_timing.sdc: $(VIEWS_DIR)/func.sdc
+	grep -v "^set_driving_cell" $< > $@
+
+# Write each corner's model in a session of its own
+$(VIEWS_DIR)/gien_prs_%.lib: $(VIEWS_DIR)/gien_prs.spef $(FLOW_DIR)/views_timing.sdc flow/views_timing.tcl $(FLOW_COMMON)
+	@echo "Writing the $* timing model"
+	@VIEW_CORNER=$* $(PNR_RUN) flow/views_timing.tcl > $(FLOW_DIR)/views_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/views_$*.log; exit 1; }
+	@grep -h "^Timing: " $(FLOW_DIR)/views_$*.log
+
+$(VIEWS_DIR)/scan_chains.def $(VIEWS_DIR)/scan_chains.rpt &: $(FLOW_DIR)/final.odb
+	@mkdir -p $(dir $@)
+	@$(MAKE) --no-print-directory chain_report
+	cp $(FLOW_DIR)/scan_chains.def $(FLOW_DIR)/scan_chains.rpt $(VIEWS_DIR)/

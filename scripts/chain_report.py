@@ -76,9 +76,9 @@ class Layout:
             pins = self.net_pins.get(net, [])
             driver = next(((inst, pin) for inst, pin in pins if pin in DRIVER_PINS and inst != "PIN"),
                           next(((inst, pin) for inst, pin in pins if inst == "PIN"), None))
-            if driver is None or not re.match(r"(BUF|HB|INV)", self.master(driver[0])):
+            if driver is None or not re.match(r"(BUF|HB|INV|CKINV)", self.master(driver[0])):
                 return driver, inversions
-            inversions += self.master(driver[0]).startswith("INV")
+            inversions += self.master(driver[0]).startswith(("INV", "CKINV"))
             net = self.pin_net.get((driver[0], "A"))
         return None, inversions
 
@@ -134,8 +134,10 @@ def walk(chain, rows, layout, center, hop_limit, problems):
 
         if kind == "lockup":
             summary["lockups"] += 1
-            if previous is not None and layout.pin_net.get((name, "CLK")) != \
-                    layout.pin_net.get((previous["instance"], "CLK")):
+            # compare the clock roots, since the clock tree gives the latch and the flop their own leaves
+            latch_root, _ = layout.trace_back(layout.pin_net.get((name, "CLK")))
+            flop_root, _ = layout.trace_back(layout.pin_net.get((previous["instance"], "CLK")))
+            if previous is not None and (latch_root is None or latch_root != flop_root):
                 problems["lockup clock"].append(f"chain {chain}: {name} is not on {previous['instance']}'s clock")
             latch = row
             continue

@@ -129,7 +129,7 @@ def check_outline(report, design):
                  f"outline {width:.2f} x {height:.2f} um is twice as wide as tall")
 
 
-def check_utilization(report, design, sizes, blocks, settings):
+def check_utilization(report, design, sizes, blocks, settings, routed=False):
     if not design["rows"]:
         report.check(False, "the layout has rows")
         return
@@ -140,6 +140,9 @@ def check_utilization(report, design, sizes, blocks, settings):
     core = (right - left) * (top - bottom)
     used = 0.0
     for master, _, _, _, _ in design["components"].values():
+        # filler and decap cells only close the rows once the layout is routed
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         if master not in sizes:
             report.check(False, f"master {master} has a size in the LEF")
             return
@@ -147,9 +150,15 @@ def check_utilization(report, design, sizes, blocks, settings):
         used += width * height
     target = 100.0 * float(settings["utilization"])
     measured = 100.0 * used / core
-    report.check(abs(measured - target) <= UTILIZATION_TOLERANCE,
-                 f"utilization {measured:.2f}% of the {right - left:.2f} x {top - bottom:.2f} um core, "
-                 f"target {target:.0f}% within {UTILIZATION_TOLERANCE} points")
+    if routed:
+        # The outline holds 47% of the synthesized area; the tree, repair and taps add to it later.
+        report.check(measured >= target - UTILIZATION_TOLERANCE,
+                     f"utilization {measured:.2f}% of the {right - left:.2f} x {top - bottom:.2f} um core "
+                     f"after routing, from {target:.0f}% at the floorplan")
+    else:
+        report.check(abs(measured - target) <= UTILIZATION_TOLERANCE,
+                     f"utilization {measured:.2f}% of the {right - left:.2f} x {top - bottom:.2f} um core, "
+                     f"target {target:.0f}% within {UTILIZATION_TOLERANCE} points")
     return (left, bottom, right, top)
 
 
@@ -325,6 +334,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--cells", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--routed", action="store_true", help="the layout is routed, with its tree and repair")
     parser.add_argument("--lef", nargs="*")
     args = parser.parse_args()
 
@@ -337,7 +347,7 @@ def main():
 
     report = Report()
     check_outline(report, design)
-    core = check_utilization(report, design, sizes, blocks, settings)
+    core = check_utilization(report, design, sizes, blocks, settings, args.routed)
     if core:
         macro_boxes = check_macros(report, design, sizes, blocks, settings, core)
         pin_layers = check_pins(report, design, macro_boxes)

@@ -25,6 +25,9 @@ def main():
     print(f"Counting cells in {sys.argv[1]}")
     counts = Counter()
     for master in masters(sys.argv[1]):
+        # fill, decap and tap cells carry no logic
+        if master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
         match = re.search(r"_ASAP7_75t_(\w+)$", master)
         if match:
             counts[FLAVOURS.get(match.group(1), match.group(1))] += 1

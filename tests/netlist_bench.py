@@ -79,8 +79,12 @@ def main():
     print(f"Netlist bench: test {args.test} on {args.netlist}")
     files = bench_files(args.cells, args.netlist)
 
-    # The scan enables must stay at 0. A scan_in pattern reaches no flop then, and only the gated scan_out.
-    for port in ("scan_en", "scan_mode"):
+    # The scan enable must stay at 0. A scan_in pattern reaches no flop then, and only the gated scan_out.
+    # scan_mode is raised only by the bench's update run, which this script does not run.
+    if args.test == "update":
+        print("FAIL  the update run raises scan_mode, which the netlist's scan cells do not model as the RTL")
+        return 1
+    for port in ("scan_en",):
         values = scan_values(files, port)
         if not values or not all(is_zero(value) for value in values):
             print(f"FAIL  the bench does not hold {port} at 0: {', '.join(values) or 'never driven'}")
