@@ -11,7 +11,9 @@ set limits [report_limit_violations $build/11_eco.before.limits.rpt]
 puts [format "Timing: routed design before the ECO, worst setup %.1f ps, hold %.1f ps, %d limits broken" \
     $setup_slack $hold_slack $limits]
 
-if {$setup_slack < 0.0 || $hold_slack < 0.0 || $limits} {
+# Repair hold below a small margin too, since the flow's extraction read hold at FF about a picosecond
+# better than sign-off did.
+if {$setup_slack < 0.0 || $hold_slack < $eco_hold_margin || $limits} {
     # Repair the failing ends and limits between the rows' fillers
     remove_fillers
     global_route -start_incremental
@@ -35,7 +37,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $limits} {
     check_placement -verbose
     check_supplies 1
 } else {
-    puts "Timing: every end meets setup and hold and every limit holds, so the ECO changes nothing"
+    puts "Timing: every end meets setup, hold with its margin and every limit, so the ECO changes nothing"
 }
 
 # Save the final design
