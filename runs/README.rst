@@ -35,3 +35,21 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - not run
      - not run
      - see record
+   * - :doc:`003-first-route`
+     - ``dd60324``
+     - routed, ECO, GDS
+     - +37.1
+     - 0
+     - +8.0 (FF)
+     - 0 (29 tracks before the last repair)
+     - 0
+     - 8,955 (49.8% of the core with macros)
+   * - :doc:`004-second-signoff`
+     - ``dd60324``
+     - whole sign-off run
+     - slack 72 of 72 items pass
+     - 0
+     - met in every mode
+     - n/a
+     - drc 3 of 3 items pass
+     - IR drop 7.73% and 9.83%, open
