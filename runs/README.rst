@@ -43,7 +43,7 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - +8.0 (FF)
      - 0 (29 tracks before the last repair)
      - 0
-     - 8,955 (49.8% of the core with macros)
+     - 9,020 (49.8% of the core with macros)
    * - :doc:`004-second-signoff`
      - ``dd60324``
      - whole sign-off run
