@@ -39,5 +39,18 @@ the 50 um pitch. The next attempts, in order:
    allow.
 
 The minimum voltage figures were read from ``ir/VDD.voltage.csv`` of the run.
-The clocks, sdc, constrained and exceptions checks were still running when this
-record was written; their verdicts are in the closing rows of the run's log.
+The timing group closed the run::
+
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       44 of 44 items passed
+    PASS  constrained  33 of 33 items passed
+    PASS  sdc          40 of 40 items passed
+    PASS  goals        1 of 1 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for gien_prs: run once with --record, and commit it
+    figures: ... cell_area_um2=8808.7 wire_length_um=6.572e+05 power_mw=81.335
+    setup_slack_ns=0.034764 hold_slack_ns=0.008305 ...
+    SIGNOFF FAIL gien_prs (not signed off): 26 passed; failed: ir, record
+
+The run was made without ``--record``, so no figures were written to
+``runs/signoff.csv``; a run with it from the project's checkout comes next.

@@ -12,14 +12,18 @@ on ASAP7 as one flat block with ten SRAM macros.
 <img src="runs/images/gien_prs_routed.png" alt="Routed layout" width="640">
 
 The design is **not signed off**. The second whole sign-off run (commit
-`dd60324`, layout of [runs/003](runs/003-first-route.rst)) passed every check it
-finished except the static IR drop, which is listed in `signoff/pending` with its
-figure. RTL freeze is declared below.
+`dd60324`, layout of [runs/003](runs/003-first-route.rst), record in
+[runs/004](runs/004-second-signoff.rst)) passed 26 checks and failed two: the
+static IR drop, and the record check, which has no `runs/signoff.csv` to compare
+with yet. Both are listed in `signoff/pending` with their figures. RTL freeze is
+declared below.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 1.2 GHz at SS, 0.63 V, 100 C with 5% OCV | setup met in all four modes: sign-off slack 72 of 72 items; flow WNS +37.1 ps (func, SS) | sign-off run 2, `dd60324` |
-| Hold | met at SS and FF, 8 ps uncertainty | met in all four modes; flow worst +8.0 ps (func, FF) | sign-off run 2, `dd60324` |
+| Core clock | 1.2 GHz at SS, 0.63 V, 100 C with 5% OCV | met in all four modes, worst setup slack +34.8 ps | sign-off run 2, `dd60324` |
+| Hold | met at SS and FF, 8 ps uncertainty | met in all four modes, worst hold slack +8.3 ps | sign-off run 2, `dd60324` |
+| Port budgets, clocks | as the limits file gives | sdc 40 of 40, clocks 44 of 44, constrained 33 of 33 items | sign-off run 2, `dd60324` |
+| Power | | 81.3 mW at SS on the workload, macros at 5 mW and 3 mW | sign-off run 2, `dd60324` |
 | Throughput | 1 packet per cycle | 1.000 packets per cycle, sustained | bench `workload`, `5545460` |
 | Latency | at most 15 cycles | 13 cycles, fixed (five stages) | bench, every run |
 | Cells | about 52,000 | 47,936 synthesized; 48,005 in the final netlist without fill and taps | sign-off size, `dd60324` |
@@ -37,9 +41,11 @@ What is closed: function, bench, coverage, mutants, gate-level simulation,
 equivalence and RTL match, crossings, structure, timing in every mode at both
 corners, electrical limits, placement, macros, grid, routing, DRC and LVS, and
 the project's own checks. What is open: the static IR drop (the grid drops about
-19 mV between the bumps and the best cell, and 38 mV on average), and a whole run
-from the project's own checkout, in which the lock is compared; the run above ran
-in a second work tree beside the checkout, where the lock has nothing to compare.
+19 mV between the bumps and the best cell, and 38 mV on average), the record of
+the sign-off figures, and a whole run from the project's own checkout, in which
+the lock is compared. The run above ran in a second work tree beside the
+checkout, where the lock had nothing to compare; `signoff lock` passes in the
+checkout itself.
 
 ## RTL freeze
 
