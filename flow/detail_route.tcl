@@ -21,12 +21,10 @@ check_placement -verbose
 check_supplies 1
 
 # Save the routed design
-# The DEF is written ahead of extraction, which drops the router's patches.
+# The DEF is written ahead of extraction, which drops the router's patches. The final files are the
+# ECO stage's alone.
 write_db $build/10_detail_route.odb
 write_def $build/10_detail_route.def
-file copy -force $build/10_detail_route.odb $build/final.odb
-file copy -force $build/10_detail_route.def $build/final.def
-write_verilog -remove_cells $filler_cells $build/final.v
 
 # Report timing on extracted wires
 read_routed_parasitics $build/10_detail_route.spef
