@@ -54,3 +54,7 @@ The timing group closed the run::
 
 The run was made without ``--record``, so no figures were written to
 ``runs/signoff.csv``; a run with it from the project's checkout comes next.
+
+This run added 1.77 mW to each 256x128 macro. The macros' Liberty also gives
+0.129 mW of leakage, so the adder is now 1.64 mW; the run's power figure is about
+0.65 mW (0.8%) above what the corrected configuration gives.

@@ -46,10 +46,11 @@ reason = "the layout swaps flops for scan flops and stitches the chains after sy
 workload = "test=workload"
 from_ns = "sustained_from_ns"
 to_ns = "sustained_to_ns"
-# The macros' Liberty already gives 2 x 1.345 pJ a clock cycle, 3.23 mW each at 1.2 GHz. The
-# specification counts 5 mW for a 256x128 macro, so 1.77 mW is added to each; a 256x64 macro is
-# counted at 3 mW, below what its Liberty gives, so nothing is added to it.
-macro_mw.fakeram_256x128 = 1.77
+# The macros' Liberty already gives 2 x 1.345 pJ a clock cycle and 0.129 mW of leakage, 3.36 mW each at
+# 1.2 GHz before data pin switching. The specification counts 5 mW for a 256x128 macro, so 1.64 mW is
+# added to each. A 256x64 macro is counted at 3 mW, below what its Liberty gives, so nothing is added and
+# the ten macros count as about 42 mW instead of 40, which errs on the side of more drop.
+macro_mw.fakeram_256x128 = 1.64
 # Bump feed points on M9, 50 um apart with VDD and VSS in a checkerboard, written by the power grid
 # stage for the frozen outline
 sources.VDD = [["M9", 43.550, 37.875], ["M9", 43.550, 41.875], ["M9", 43.550, 45.875], ["M9", 43.550, 49.875], ["M9", 43.550, 53.875], ["M9", 93.550, 87.875], ["M9", 93.550, 91.875], ["M9", 93.550, 95.875], ["M9", 93.550, 99.875], ["M9", 93.550, 103.875], ["M9", 143.550, 37.875], ["M9", 143.550, 41.875], ["M9", 143.550, 45.875], ["M9", 143.550, 49.875], ["M9", 143.550, 53.875], ["M9", 193.550, 87.875], ["M9", 193.550, 91.875], ["M9", 193.550, 95.875], ["M9", 193.550, 99.875], ["M9", 193.550, 103.875], ["M9", 243.550, 37.875], ["M9", 243.550, 41.875], ["M9", 243.550, 45.875], ["M9", 243.550, 49.875], ["M9", 243.550, 53.875]]
