@@ -12,6 +12,8 @@ netlist=$(realpath "$1")
 mkdir -p "$2"
 out=$(realpath "$2")
 root=$(realpath "$(dirname "$0")/..")
+design=$root/${DESIGN_JSON:-design.json}
+stages=$(realpath -m "${SYNTH_DIR:-build/synth}/stages")
 libs_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 threads=${THREADS:-4}
 
@@ -21,8 +23,12 @@ cd "$out"
 
 # Reference from the RTL, without the scan outputs that only the netlist drives
 echo "equiv: writing the reference"
-mapfile -t rtl < <(python3 -c "import json,sys; print('\n'.join('$root/'+f for f in json.load(open('$root/design.json'))['files']))")
-gatesyn ref --top gien_prs \
+mapfile -t rtl < <(python3 -c "import json,sys; print('\n'.join('$root/'+f for f in json.load(open('$design'))['files']))")
+defines=()
+for define in ${RTL_DEFINES:-}; do
+    defines+=(-D "$define")
+done
+gatesyn ref --top gien_prs "${defines[@]}" \
     --lib "$libs_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
     --lib "$libs_dir/fakeram_256x128.lib" \
     --lib "$libs_dir/fakeram_256x64.lib" \
@@ -54,8 +60,8 @@ for vt in RVT LVT SLVT; do
     done
 done
 hints=""
-if [ -d "$root/build/synth/stages" ]; then
-    hints="hints: ['$(realpath "$root/build/synth/stages")']"
+if [ -d "$stages" ]; then
+    hints="hints: ['$stages']"
 fi
 cat > job.yaml <<EOF
 input_paths:

@@ -34,8 +34,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the RTL, package first
-read_rtl -top gien_prs {*}$::env(RTL_FILES)
+# Read the RTL, package first, with the level's defines
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top gien_prs {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Keep the clock gates that the RTL places
