@@ -9,7 +9,7 @@ include flow/flow.mk
 # SIGNOFF_JOBS sets the sign-off command's parallel jobs alone, so that the layout keeps its own thread count.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF := signoff run signoff/gien_prs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: ci bench bench_sim tables tables_catches early equiv equiv_catches signoff own_checks final_floorplan \
         power_sources power_sources_catches
@@ -31,7 +31,7 @@ own_checks:
 
 # The sign-off configuration must feed the grid at the points that the power grid stage wrote
 power_sources:
-	@python3 scripts/power_sources.py signoff/gien_prs.toml $(FLOW_DIR)/power_sources.toml
+	@python3 scripts/power_sources.py signoff/$(LEVEL).toml $(FLOW_DIR)/power_sources.toml
 
 # A configuration with one feed point moved must fail
 power_sources_catches:
@@ -67,7 +67,7 @@ tables_catches:
 	@grep -q "does not fit" $(BUILD)/tables_bad.log && echo "PASS: the table compiler refused the overflowing graph"
 
 # Every bench run in the four-state simulator
-BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" 2>/dev/null)
 bench_sim:
 	@mkdir -p $(BUILD)/bench_sim
 	@status=0; for run in $(BENCH_RUNS); do \

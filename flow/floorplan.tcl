@@ -46,6 +46,9 @@ set sized_sites [expr {round((2.0 * $sized_rows * $row_height + 2.0 * $core_marg
 puts "Outline: the area asks for $sized_rows rows of $sized_sites sites; the frozen outline has $outline_rows of $outline_sites"
 
 # Use the outline frozen with the RTL
+if {$outline_rows eq ""} {
+    error "level $::env(LEVEL) has no frozen outline; freeze $sized_rows rows of $sized_sites sites in flow/settings.tcl"
+}
 set rows $outline_rows
 set sites $outline_sites
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin

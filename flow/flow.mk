@@ -1,10 +1,24 @@
 # Gien-PRS flow rules
 
 SHELL := bash
+
+# Levels
+# The five-stage part builds in build/ and the six-stage derivative in build/s6/. Each level's design
+# file gives its RTL defines, and the flow settings give each its own outline.
+LEVEL ?= gien_prs
+ifeq ($(LEVEL),gien_prs)
 BUILD := build
+DESIGN_JSON := design.json
+else ifeq ($(LEVEL),gien_prs_s6)
+BUILD := build/s6
+DESIGN_JSON := designs/gien_prs_s6.json
+else
+$(error LEVEL is $(LEVEL), expected gien_prs or gien_prs_s6)
+endif
+RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines') or []))")
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
-export SYNTH_DIR FLOW_DIR THREADS FLOW_HOME
+export LEVEL DESIGN_JSON RTL_DEFINES SYNTH_DIR FLOW_DIR THREADS FLOW_HOME
 
 RTL_FILES := rtl/prs_pkg.sv $(filter-out rtl/prs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC := constraints/func.sdc constraints/clocks.sdc constraints/interfaces.sdc constraints/ring_crossings.sdc
@@ -45,7 +59,7 @@ flow: detail_place picture check_floorplan vt_share
 ci_flow: check_floorplan vt_share check_floorplan_catches vt_share_catches flow_guards_catch lef_pins_catches
 
 # Synthesis
-$(SYNTH_DIR)/synth.sum: $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) FORCE
+$(SYNTH_DIR)/synth.sum: $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(FLOW_SDC) FORCE
 	$(content_sum)
 
 $(SYNTH_DIR)/gien_prs.v: $(SYNTH_DIR)/synth.sum

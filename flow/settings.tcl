@@ -33,10 +33,18 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4_* DFFLQx4_* DFFASRHQNx
 # Floorplan
 set utilization 0.47
 set core_margin 1.08
-# The outline was fixed at RTL freeze from 47% of the synthesized area: 517 rows of 5210 sites, a core of
-# 281.34 x 139.59 um and a die of 283.50 x 141.75 um.
-set outline_rows 517
-set outline_sites 5210
+# Each level's outline was fixed at its first synthesis from 47% of the synthesized area. The five-stage
+# part has 517 rows of 5210 sites, a core of 281.34 x 139.59 um and a die of 283.50 x 141.75 um. The
+# six-stage part has 569 rows of 5730 sites, a core of 309.42 x 153.63 um and a die of 311.58 x 155.79 um.
+array set outlines {
+    gien_prs    {517 5210}
+    gien_prs_s6 {569 5730}
+}
+set outline_rows {}
+set outline_sites {}
+if {[info exists outlines($::env(LEVEL))]} {
+    lassign $outlines($::env(LEVEL)) outline_rows outline_sites
+}
 set macro_halo 2.0
 set edge_band_share 0.5
 set pin_margin 2.0

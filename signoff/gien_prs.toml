@@ -46,11 +46,6 @@ reason = "the layout swaps flops for scan flops and stitches the chains after sy
 workload = "test=workload"
 from_ns = "sustained_from_ns"
 to_ns = "sustained_to_ns"
-# The macros' Liberty already gives 2 x 1.345 pJ a clock cycle and 0.129 mW of leakage, 3.36 mW each at
-# 1.2 GHz before data pin switching. The specification counts 5 mW for a 256x128 macro, so 1.64 mW is
-# added to each. A 256x64 macro is counted at 3 mW, below what its Liberty gives, so nothing is added and
-# the ten macros count as about 42 mW instead of 40, which errs on the side of more drop.
-macro_mw.fakeram_256x128 = 1.64
 # Bump feed points on every M9 strap under each bump's pad, bumps 50 um apart with VDD and VSS in a
 # checkerboard, written by the power grid stage (flow/pdn.tcl) for the frozen outline into
 # build/flow/power_sources.toml; make power_sources compares the two
