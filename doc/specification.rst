@@ -5,8 +5,11 @@ Gien-PRS is the packet header parser for one 800 Gb/s port group of a 51.2 Tb/s
 switch. The switch holds 64 of them. Each cycle of its 1.2 GHz core clock, the
 port group's calendar can hand it one packet: a valid bit, the ingress port, the
 length and the first 64 bytes (the window). The parser walks the protocol graph
-one header per stage and sends a 360-bit header vector, the payload offset and
-the error bits east to the match-action stage, exactly 13 cycles later.
+one header per stage and sends a header vector, the payload offset and the
+error bits east to the match-action stage a fixed number of cycles later. Two
+parts are built from the same RTL: the five-stage part sends a 360-bit vector
+exactly 13 cycles later, and the six-stage derivative a 432-bit vector exactly
+15 cycles later.
 
 The ports, the table entry, the ring formats and the TAP registers are given in
 :doc:`interface`. This page says what the block does with them and how its sizes
@@ -180,10 +183,35 @@ A packet moves one register stage each cycle and never waits.
 
 With ``NUM_STAGES`` stages the latency is 2 x ``NUM_STAGES`` + 3 cycles, the
 vector is 72 x ``NUM_STAGES`` bits and there are 2 x ``NUM_STAGES`` macros.
-``NUM_STAGES`` may be set from 5 to 7, and is 5, the count whose size comes
-nearest the planned 52,000 cells (see the run records). The block therefore has
-five stages, ten macros, a 360-bit vector and a fixed latency of 13 cycles,
-inside the 15-cycle bound of the requirements.
+``NUM_STAGES`` comes from the ``PRS_STAGES`` define and may be set from 5 to 7.
+Five is the count whose size comes nearest the planned 52,000 cells (see the run
+records), and six is the count that the requirements plan. Seven stages would
+take 17 cycles, past the 15-cycle bound, so only two parts are built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Stages
+     - Macros
+     - Vector (bits)
+     - Latency (cycles)
+     - IDCODE
+   * - ``gien_prs``
+     - 5
+     - 10
+     - 360
+     - 13
+     - ``16A5_0001``
+   * - ``gien_prs_s6``
+     - 6
+     - 12
+     - 432
+     - 15, the bound itself
+     - ``16A6_0001``
+
+The bench measures every packet's latency and fails on any packet that differs
+from its part's figure.
 
 The macros' own input registers are the pipeline register between cycle B of one
 stage and cycle A of the next. The wire from a macro's ``rd_out`` pins to the
@@ -272,11 +300,11 @@ sent.
 Memory BIST
 -----------
 
-One March C- controller tests all ten macros at the core clock:
+One March C- controller tests every macro at the core clock:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with all-0
-and all-1 words. That is 10 x 256 = 2,560 operations, about 2.2 us. The
-controller's command passes one register per stage on its way to the five
-collars, and each collar compares its two macros' read data beside the macros
+and all-1 words. That is 10 x 256 = 2,560 operations, about 2.2 us, since every
+macro runs them at once. The controller's command passes one register per stage
+on its way to the collars (five or six), and each collar compares its two macros' read data beside the macros
 and keeps a sticky fail bit for each.
 
 A start comes from the TAP (MBIST_START with its code). The TAP holds its start
@@ -449,6 +477,31 @@ the 1.08 um margin on each side is added, gives *R* = 517:
      - 40,186
 
 The utilization at the floorplan is then 47.08%.
+
+The six-stage derivative's outline was fixed the same way from its own first
+synthesis (58,789 cells). The standard cells take 9,716.2 um2 with every flop
+counted at its scan flop's size, and the twelve macros 12,640.3 um2, 22,356.5 um2
+in all. At 47% utilization the core needs 47,567 um2, which gives *R* = 569:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core, 569 rows of 5,730 sites
+     - 309.42
+     - 153.63
+     - 47,536
+   * - Die
+     - 311.58
+     - 155.79
+     - 48,541.05
+
+The utilization at the floorplan is 47.03%. Each part's rows and sites are set in
+the flow settings for its level, and the six-stage part's sign-off configuration
+holds its die to this area.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -215,6 +215,20 @@ def main():
         print(f"Congestion: {name} {int(short.sum())} tracks short on {int((short > 0).sum())} gcells, "
               f"{share:.0f}% of them over the macros")
 
+    # Tell the east-west shortfall over each macro column, where only M6 crosses below the mesh
+    spans = {}
+    for x1, y1, x2, y2 in macros:
+        left, right = spans.get(x1, (x1, x2))
+        spans[x1] = (left, max(right, x2))
+    across_short = np.maximum(sum(usage[layer] - capacity[layer] for layer in HORIZONTAL), 0.0)
+    for index, (x1, x2) in enumerate(sorted(spans.values())):
+        band = slice(x1 // gcell, x2 // gcell)
+        demand = sum(usage[layer][:, band].sum() for layer in HORIZONTAL)
+        supply = sum(capacity[layer][:, band].sum() for layer in HORIZONTAL)
+        print(f"Congestion: column {index} at {x1 / dbu:6.1f} to {x2 / dbu:6.1f} um, horizontal "
+              f"{int(across_short[:, band].sum())} tracks short on {int((across_short[:, band] > 0).sum())} gcells, "
+              f"{100.0 * demand / max(1.0, supply):5.1f}% of its tracks")
+
     # Rate each gcell by its fuller direction
     with np.errstate(divide="ignore", invalid="ignore"):
         across = sum(usage[layer] for layer in HORIZONTAL) / sum(capacity[layer] for layer in HORIZONTAL)

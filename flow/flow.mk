@@ -18,7 +18,9 @@ endif
 RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines') or []))")
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
-export LEVEL DESIGN_JSON RTL_DEFINES SYNTH_DIR FLOW_DIR THREADS FLOW_HOME
+# Placer seed for congestion studies only, each in a build folder of its own (BUILD=build/s6_seed2)
+PLACE_SEED ?=
+export LEVEL DESIGN_JSON RTL_DEFINES SYNTH_DIR FLOW_DIR THREADS FLOW_HOME PLACE_SEED
 
 RTL_FILES := rtl/prs_pkg.sv $(filter-out rtl/prs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC := constraints/func.sdc constraints/clocks.sdc constraints/interfaces.sdc constraints/ring_crossings.sdc

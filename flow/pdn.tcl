@@ -43,6 +43,14 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -of
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
+# Thin M6 over the macros
+# Over a macro column M6 is the only east-west signal layer below the mesh. M6 straps of the macro grid
+# replace the core grid's there, at a wider pitch.
+if {$macro_m6_pitch ne ""} {
+    add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch $macro_m6_pitch -offset 0.513
+    add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+}
+
 pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

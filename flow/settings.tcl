@@ -56,6 +56,12 @@ set mesh_width 0.48
 set mesh_spacing 0.08
 set mesh_pitch 1.12
 set mesh_offset 0.28
+# Pitch of M6 straps over the macros for a level that thins them; the others keep the core grid's 5.4 um
+array set macro_m6_pitches {}
+set macro_m6_pitch {}
+if {[info exists macro_m6_pitches($::env(LEVEL))]} {
+    set macro_m6_pitch $macro_m6_pitches($::env(LEVEL))
+}
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_R

@@ -56,7 +56,8 @@ foreach column_left [lsort -real [dict keys $columns]] {
 lappend strips [list $left $core_right]
 
 # Global placement may leave a cell on a macro or its halo. Legalization will push it out to the nearest
-# edge, so it is ordered and measured there.
+# edge, so it is ordered and measured there. A cell on the halo's west edge counts as on it, since the
+# strip west of the column ends there.
 set keep_outs {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -71,7 +72,7 @@ foreach name [dict keys $cells] {
     set y [dict get $cells $name y]
     foreach box $keep_outs {
         lassign $box left bottom right top
-        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        if {$x >= $left && $x < $right && $y > $bottom && $y < $top} {
             set moves {}
             foreach move [list [list [expr {$x - $left}] [expr {$left - 0.3}] $y] [list [expr {$right - $x}] [expr {$right + 0.3}] $y] \
                     [list [expr {$y - $bottom}] $x [expr {$bottom - 0.3}]] [list [expr {$top - $y}] $x [expr {$top + 0.3}]]] {
@@ -588,6 +589,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Follow each synchronizer's first stage with its second stage
+proc swap_hop_too_long {members where} {
+    global cells scan_hop_stitch_limit
+    set name [lindex $members $where]
+    foreach neighbor [list [expr {$where - 1}] [expr {$where + 1}]] {
+        if {$neighbor < 0 || $neighbor >= [llength $members]} {
+            continue
+        }
+        set other [lindex $members $neighbor]
+        if {[dict get $cells $other clock] eq [dict get $cells $name clock] && [distance $name $other] > $scan_hop_stitch_limit} {
+            return 1
+        }
+    }
+    return 0
+}
 # The first stage may feed nothing but its own second stage, so that flop must be the next cell of the chain.
 # The second stage trades places with the cell that followed the first stage, which keeps every chain's length.
 set second_stage {}
@@ -620,6 +635,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         set other_members [lindex $chains $other]
         lset other_members $where $next
+        # Where the trade would leave the follower over the stitching limit from a neighbour of its own clock,
+        # the second stage moves up from its place in the same chain instead.
+        if {$other == $chain && [swap_hop_too_long $other_members $where]} {
+            set members [lreplace $members $where $where]
+            if {$where < $index} {
+                incr index -1
+            }
+            set members [linsert $members [expr {$index + 1}] $partner]
+            lset chains $chain $members
+            puts "Scan: $partner moved up behind its first stage in chain $chain"
+            continue
+        }
         lset chains $other $other_members
         set members [lindex $chains $chain]
         lset members [expr {$index + 1}] $partner
