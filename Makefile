@@ -5,22 +5,38 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := flow
 
-# Add --record to renew runs/signoff.csv, or --release for the release bars: make signoff SIGNOFF_FLAGS=--record
+# Each level signs off in its own make: make signoff, make signoff LEVEL=gien_prs_s6, or both in turn with
+# make signoff_levels. Add --record to renew runs/signoff.csv, or --release for the release bars:
+# make signoff SIGNOFF_FLAGS=--record
 # SIGNOFF_JOBS sets the sign-off command's parallel jobs alone, so that the layout keeps its own thread count.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: ci bench bench_sim tables tables_catches early equiv equiv_catches signoff own_checks final_floorplan \
-        power_sources power_sources_catches
+.PHONY: ci ci_level bench bench_sim tables tables_catches early equiv equiv_catches signoff signoff_levels own_checks \
+        final_floorplan power_sources power_sources_catches reset_path
+LEVELS := gien_prs gien_prs_s6
 
 # Whole level from a clean checkout: layout to GDS, the sign-off command and the project's own scripts.
 # Every part runs even when an earlier one fails, and the target fails if any did.
 signoff: layout
 	@status=0; \
+	$(MAKE) --no-print-directory reset_path || status=1; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
+
+# One level after the other, since a whole sign-off run takes most of the machine
+signoff_levels:
+	@status=0; for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory signoff LEVEL=$$level || { echo "FAIL: sign-off of $$level"; status=1; }; \
+	done; exit $$status
+
+# Capture-mode reset path into the memory BIST controller on the final layout
+reset_path: $(FLOW_DIR)/11_eco.odb
+	@RESET_STAGE=final $(PNR_RUN) flow/reset_path.tcl > $(FLOW_DIR)/reset_path.log 2>&1 || \
+	    { tail -30 $(FLOW_DIR)/reset_path.log; exit 1; }
+	@grep -h "^Reset: " $(FLOW_DIR)/reset_path.log
 
 # The project's own scripts on the final layout and netlist
 own_checks:
@@ -50,7 +66,15 @@ vt_share_final:
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.def
 
 # Checks of every landing
-ci: tables tables_catches stil_catches power_sources_catches bench ci_flow equiv equiv_catches early
+# The levels run side by side, each with its own build folder and THREADS threads.
+ci: tables tables_catches stil_catches power_sources_catches
+	@$(MAKE) --no-print-directory -j 2 -O $(addprefix ci_level_,$(LEVELS))
+
+ci_level_%:
+	@$(MAKE) --no-print-directory ci_level LEVEL=$*
+
+# The broken-netlist catch needs one level only.
+ci_level: bench ci_flow equiv early $(if $(filter gien_prs,$(LEVEL)),equiv_catches)
 
 # Table images, which are committed, must match the protocol graph
 tables:

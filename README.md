@@ -52,10 +52,7 @@ IR drop was closed by a dense M8 and M9 supply mesh fed under every bump pad
 routing still starts with heavy overflow in its first pass and ends at zero only
 after its later passes ([runs/005](runs/005-global-route.rst)); the timing,
 power and IR figures are estimates as said above; the memory models are the
-kit's abstracts, so the GDS has empty macros. The locked size setting plans
-104,000 cells as a ceiling of twice the specification's 52,000, and the size check
-allows 1.5 times its setting, so it would pass up to 156,000; the synthesized
-47,926 cells meet the specification's figure directly.
+kit's abstracts, so the GDS has empty macros.
 
 ## RTL freeze
 
