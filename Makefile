@@ -136,6 +136,9 @@ NETLIST_TESTS ?= bist
 RESET_X_SEEDS ?= 1 2 3
 RESET_X_PASS := Reset X: [0-9]+ samples, 0 failures
 
+# The level's defines, for every script that reads or compiles the RTL or its package
+LEVEL_DEFINES := $(addprefix --define ,$(RTL_DEFINES))
+
 .PHONY: scan_shift scan_shift_catches reset_x reset_x_catches netlist_bist chain_report chain_report_catches \
         stil_catches stil_pattern stil_pattern_catches
 
@@ -145,7 +148,7 @@ $(CELL_MODELS): tests/netlist_cells.py tests/models/tap_flops.v
 # The STIL file for a netlist other than the final one, as in
 # make scan_shift TEST_NETLIST=build/flow/7_detail_place.v TEST_STIL=build/tests/placed.stil
 $(filter-out $(VIEWS_DIR)/gien_prs.stil,$(TEST_STIL)): $(TEST_NETLIST) $(TEST_CHAINS) $(STIL_SOURCES)
-	python3 scripts/write_stil.py --netlist $(TEST_NETLIST) --chains $(TEST_CHAINS) --out $@
+	python3 scripts/write_stil.py --netlist $(TEST_NETLIST) --chains $(TEST_CHAINS) $(LEVEL_DEFINES) --out $@
 
 # Shift a pattern through every chain of the STIL file and check each cell in its order
 scan_shift: $(CELL_MODELS) $(TEST_STIL)
@@ -217,14 +220,16 @@ stil_pattern_catches: $(CELL_MODELS) $(TEST_STIL)
 	else echo "FAIL: the pattern player passed a pattern that reads the status too early"; \
 	    tail -5 $(STIL_PATTERN_BAD_LOG); exit 1; fi
 
-# The STIL check must pass on a file as written and fail on each of four faults planted in a copy
+# The STIL check must pass on a file as written and fail on each of four faults planted in a copy.
+# The case files hold the five-stage part's TAP values at either level.
 STIL_BAD_LOG := $(TEST_DIR)/stil_bad/run.log
+CASE_DEFINES := --define PRS_STAGES=5
 stil_catches:
 	@mkdir -p $(TEST_DIR)/stil_bad
-	@python3 scripts/write_stil.py --netlist tests/cases/stil_bad.v --chains tests/cases/stil_bad_chains.tsv \
+	@python3 scripts/write_stil.py --netlist tests/cases/stil_bad.v --chains tests/cases/stil_bad_chains.tsv $(CASE_DEFINES) \
 	    --out $(TEST_DIR)/stil_bad/written.stil > $(TEST_DIR)/stil_bad/written.log 2>&1 || \
 	    { echo "FAIL: the STIL check refused the file as written"; grep "^FAIL" $(TEST_DIR)/stil_bad/written.log; exit 1; }
-	@python3 scripts/write_stil.py --netlist tests/cases/stil_bad.v --check tests/cases/stil_bad.stil \
+	@python3 scripts/write_stil.py --netlist tests/cases/stil_bad.v --check tests/cases/stil_bad.stil $(CASE_DEFINES) \
 	    > $(STIL_BAD_LOG) 2>&1 || true
 	@if grep -qF "STIL check: 6 passed, 4 failed" $(STIL_BAD_LOG) && \
 	    grep -qF 'chain_0 cell 1: u_a.q[2]$$_DFF_P_ SI comes from u_a.q[1]$$_DFF_P_' $(STIL_BAD_LOG) && \
@@ -249,3 +254,4 @@ chain_report_catches:
 	    grep -q "Chain report: 2 passed, 4 failed" $(TEST_DIR)/chain_report_bad/run.log; then \
 	    echo "PASS: the chain report caught the imbalance, the long hop, the missing lockup and the broken link"; \
 	else echo "FAIL: the chain report missed a fault"; grep "^\(PASS\|FAIL\)" $(TEST_DIR)/chain_report_bad/run.log; exit 1; fi
+

@@ -101,29 +101,169 @@ def is_scan_flop(master):
 
 # Design facts from the RTL and the constraints
 
-def evaluate(expression, values):
-    """A localparam's value: integers, sized literals and earlier names."""
-    text = re.sub(r"\d*'([bdh])([0-9a-fA-F_]+)",
-                  lambda match: str(int(match.group(2).replace("_", ""), {"b": 2, "d": 10, "h": 16}[match.group(1)])),
-                  expression)
-    text = re.sub(r"\b[A-Za-z_]\w*\b", lambda match: str(values[match.group(0)]), text)
-    if not re.fullmatch(r"[\d\s+*/()-]+", text):
+def parse_defines(entries):
+    """NAME=VALUE pairs as the design file gives them; a bare NAME is defined as 1."""
+    defines = {}
+    for entry in entries:
+        name, _, value = entry.partition("=")
+        if not re.fullmatch(r"[A-Za-z_]\w*", name):
+            raise ValueError(f"cannot read the define {entry!r}")
+        defines[name] = value if value else "1"
+    return defines
+
+
+def preprocess(text, defines, path):
+    """The text with `ifdef, `ifndef, `else and `define applied and every macro expanded."""
+    macros = dict(defines)
+    active = [True]
+    lines = []
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.split("//")[0]
+        directive = re.match(r"\s*`(ifdef|ifndef|else|endif|define)\b\s*(\w*)\s*(.*?)\s*$", line)
+        if directive:
+            kind, name, value = directive.groups()
+            if kind in ("ifdef", "ifndef"):
+                active.append(active[-1] and ((name in macros) == (kind == "ifdef")))
+            elif kind == "else":
+                if len(active) < 2:
+                    raise ValueError(f"{path} line {number}: `else without `ifdef")
+                active[-1] = active[-2] and not active[-1]
+            elif kind == "endif":
+                if len(active) < 2:
+                    raise ValueError(f"{path} line {number}: `endif without `ifdef")
+                active.pop()
+            elif active[-1]:
+                macros[name] = value
+            continue
+        if not active[-1]:
+            continue
+
+        def expand(match):
+            if match.group(1) not in macros:
+                raise ValueError(f"{path} line {number}: `{match.group(1)} is not defined")
+            return macros[match.group(1)]
+
+        lines.append(re.sub(r"`([A-Za-z_]\w*)", expand, line))
+    if len(active) != 1:
+        raise ValueError(f"{path}: `ifdef without `endif")
+    return "\n".join(lines), macros
+
+
+EXPRESSION_TOKEN = re.compile(r"\s*(?:(?P<sized>\d+'[bdhBDH][0-9a-fA-F_]+)|(?P<cast>\d+)'\(|(?P<number>\d+)"
+                              r"|(?P<name>[A-Za-z_]\w*)|(?P<symbol>[-+*/(){},]))")
+
+
+def evaluate(expression, values, widths=None):
+    """A constant expression's value: integers, sized literals, casts, concatenations and earlier names."""
+    widths = widths or {}
+    tokens = []
+    position = 0
+    text = expression.strip()
+    while position < len(text):
+        match = EXPRESSION_TOKEN.match(text, position)
+        if not match or match.end() == position:
+            raise ValueError(f"cannot evaluate {expression}")
+        tokens.append((match.lastgroup, match.group(match.lastgroup)))
+        position = match.end()
+    tokens.append(("end", ""))
+    index = 0
+
+    def take(symbol=None):
+        nonlocal index
+        kind, value = tokens[index]
+        if symbol is not None and value != symbol:
+            raise ValueError(f"cannot evaluate {expression}: {symbol} expected")
+        index += 1
+        return kind, value
+
+    # each value carries its width, None for an unsized integer
+    def sum_of():
+        value, width = product()
+        while tokens[index][1] in ("+", "-"):
+            _, operator = take()
+            other, other_width = product()
+            value = value + other if operator == "+" else value - other
+            width = None if width is None and other_width is None else max(width or 32, other_width or 32)
+        return value, width
+
+    def product():
+        value, width = factor()
+        while tokens[index][1] in ("*", "/"):
+            _, operator = take()
+            other, other_width = factor()
+            value = value * other if operator == "*" else value // other
+            width = None if width is None and other_width is None else max(width or 32, other_width or 32)
+        return value, width
+
+    def factor():
+        kind, value = take()
+        if kind == "number":
+            return int(value), None
+        if kind == "sized":
+            size, _, digits = value.partition("'")
+            base = {"b": 2, "d": 10, "h": 16}[digits[0].lower()]
+            return int(digits[1:].replace("_", ""), base) & ((1 << int(size)) - 1), int(size)
+        if kind == "cast":
+            inner, _ = sum_of()
+            take(")")
+            return inner & ((1 << int(value)) - 1), int(value)
+        if kind == "name":
+            return values[value], widths.get(value)
+        if value == "(":
+            inner = sum_of()
+            take(")")
+            return inner
+        if value == "-":
+            inner, width = factor()
+            return -inner, width
+        if value == "{":
+            parts = [sum_of()]
+            while tokens[index][1] == ",":
+                take(",")
+                parts.append(sum_of())
+            take("}")
+            result = 0
+            for part, width in parts:
+                if width is None:
+                    raise ValueError(f"cannot evaluate {expression}: an unsized value in a concatenation")
+                result = (result << width) | (part & ((1 << width) - 1))
+            return result, sum(width for _, width in parts)
         raise ValueError(f"cannot evaluate {expression}")
-    return int(eval(text))
+
+    result, width = sum_of()
+    if tokens[index][0] != "end":
+        raise ValueError(f"cannot evaluate {expression}")
+    return result & ((1 << width) - 1) if width and result >= 0 else result
 
 
-def read_rtl(rtl_dir):
-    """Sizes, TAP codes and the March C- timing, as the RTL gives them."""
+def declared_width(kind, values):
+    """Bits of a localparam's type: int, logic or logic [HIGH:LOW]."""
+    if kind == "int":
+        return 32
+    bounds = re.fullmatch(r"logic\s*(?:\[([^:\]]+):([^\]]+)\])?", kind)
+    if not bounds:
+        raise ValueError(f"cannot size {kind}")
+    if bounds.group(1) is None:
+        return 1
+    return abs(evaluate(bounds.group(1), values) - evaluate(bounds.group(2), values)) + 1
+
+
+def read_rtl(rtl_dir, defines):
+    """Sizes, TAP codes and the March C- timing, as the RTL gives them with the level's defines."""
     facts = {}
-    with open(os.path.join(rtl_dir, "prs_pkg.sv")) as handle:
-        package = handle.read()
-    for name, expression in re.findall(r"localparam\s+(?:int|logic(?:\s*\[[^\]]*\])?)\s+(\w+)\s*=\s*([^;]+);",
-                                       package):
+    widths = {}
+    path = os.path.join(rtl_dir, "prs_pkg.sv")
+    with open(path) as handle:
+        package, _ = preprocess(handle.read(), defines, path)
+    for kind, name, expression in re.findall(r"localparam\s+(int|logic(?:\s*\[[^\]]*\])?)\s+(\w+)\s*=\s*([^;]+);",
+                                             package):
         try:
-            facts[name] = evaluate(expression, facts)
+            widths[name] = declared_width(kind, facts)
+            facts[name] = evaluate(expression, facts, widths)
         except (KeyError, ValueError):
             continue
-    for name in ("NUM_STAGES", "NUM_MACROS", "STATE_BITS", "SCAN_CHAINS", "IDCODE_VALUE", "MBIST_START_CODE",
+    for name in ("NUM_STAGES", "NUM_MACROS", "VECTOR_BITS", "STATE_BITS", "SCAN_CHAINS", "IDCODE_VALUE",
+                 "MBIST_START_CODE",
                  "IR_IDCODE", "IR_MBIST_START", "IR_MBIST_STATUS", "IR_BYPASS"):
         if name not in facts:
             raise ValueError(f"prs_pkg.sv gives no {name}")
@@ -140,6 +280,9 @@ def read_rtl(rtl_dir):
         raise ValueError("prs_tap.sv no longer has the status width, instruction register, IR capture value "
                          "and status layout (fail, pass, done, busy) that this script reads")
     facts["STATUS_BITS"] = int(status_bits.group(1))
+    if facts["NUM_MACROS"] + 3 > facts["STATUS_BITS"]:
+        raise ValueError(f"busy, done, pass and {facts['NUM_MACROS']} fail bits do not fit in the "
+                         f"{facts['STATUS_BITS']} status bits")
     facts["IR_BITS"] = int(ir_width.group(1)) + 1
     facts["IR_CAPTURE"] = facts[ir_capture.group(1)]
     facts["STATUS_PASS"] = (1 << 1) | (1 << 2)
@@ -166,6 +309,19 @@ def read_rtl(rtl_dir):
     # two synchronizer stages and the edge detector
     facts["BIST_START_CYCLES"] = 3
     return facts
+
+
+def match_stages(netlist, facts):
+    """Refuse a netlist of another stage count than the defines give, judged by its vector output."""
+    vector = sum(1 for name, _ in netlist.ports if name.startswith("out_vector["))
+    if not vector:
+        print("note: the netlist has no out_vector, so its stage count is not compared with the RTL's")
+        return
+    macros = sum(1 for master, _ in netlist.instances.values() if master.startswith("fakeram"))
+    if vector != facts["VECTOR_BITS"] or macros != facts["NUM_MACROS"]:
+        raise ValueError(f"the netlist has a {vector}-bit out_vector and {macros} macros, and the RTL with "
+                         f"{facts['NUM_STAGES']} stages has {facts['VECTOR_BITS']} and {facts['NUM_MACROS']}: "
+                         "give the level's defines")
 
 
 def read_periods(path):
@@ -328,7 +484,8 @@ def write(args, netlist, chains, facts, shift, capture, mbist):
     out.add('Title "Gien-PRS scan chains and test access port";', 1)
     out.add(f'Source "{args.netlist}";', 1)
     out.add(f'Source "{args.chains}";', 1)
-    out.add("Ann {* Generated by scripts/write_stil.py (make views) from the netlist, the chain file, rtl/ and "
+    rtl = f"rtl/ with {' '.join(args.define)}" if args.define else "rtl/"
+    out.add(f"Ann {{* Generated by scripts/write_stil.py (make views) from the netlist, the chain file, {rtl} and "
             "constraints/. Do not edit. *}", 1)
     out.add("}")
     out.add()
@@ -839,6 +996,8 @@ def main():
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--out", help="write the file here, then check it")
     parser.add_argument("--check", help="check this file only")
+    parser.add_argument("--define", action="append", metavar="NAME=VALUE",
+                        help="the level's RTL defines; without any, those of RTL_DEFINES, which make exports")
     args = parser.parse_args()
 
     if bool(args.out) == bool(args.check):
@@ -855,18 +1014,28 @@ def main():
     if missing:
         return 1
 
-    # Read the design
+    # Read the design with the level's defines
+    if args.define is None:
+        args.define = os.environ.get("RTL_DEFINES", "").split()
+        source = "RTL_DEFINES"
+    else:
+        source = "--define"
     try:
-        facts = read_rtl(args.rtl)
+        defines = parse_defines(args.define)
+        print(f"STIL: defines {' '.join(args.define) or 'none'} (from {source})")
+        facts = read_rtl(args.rtl, defines)
         shift, capture, mbist = (read_periods(os.path.join(args.constraints, f"{mode}.sdc"))
                                  for mode in ("shift", "capture", "mbist"))
         print(f"STIL: reading {args.netlist}")
         netlist = Netlist(args.netlist)
+        match_stages(netlist, facts)
     except ValueError as error:
         print(f"FAIL  {error}")
         return 1
-    print(f"STIL: {len(netlist.ports)} port bits, {len(netlist.instances)} instances; March C- takes "
-          f"{facts['BIST_CYCLES']} core cycles on {facts['BIST_DEPTH']} words")
+    print(f"STIL: {len(netlist.ports)} port bits, {len(netlist.instances)} instances")
+    print(f"STIL: {facts['NUM_STAGES']} stages and {facts['NUM_MACROS']} macros, IDCODE 0x{facts['IDCODE_VALUE']:08X}, "
+          f"status of busy, done, pass and {facts['NUM_MACROS']} fail bits in {facts['STATUS_BITS']}; March C- "
+          f"takes {facts['BIST_CYCLES']} core cycles on {facts['BIST_DEPTH']} words")
 
     if args.check:
         return 1 if check(args.check, netlist, facts, shift, capture, mbist) else 0
