@@ -172,11 +172,11 @@ scan_shift_catches: $(CELL_MODELS) $(TEST_STIL)
 
 # No control output unknown after reset, from X on the RTL and on the netlist, whose TAP flops start at random
 reset_x: $(CELL_MODELS)
-	python3 tests/simulate.py --out $(TEST_DIR)/reset_x/rtl --passing "$(RESET_X_PASS)" \
+	python3 tests/simulate.py --out $(TEST_DIR)/reset_x/rtl --passing "$(RESET_X_PASS)" $(LEVEL_DEFINES) \
 	    --run "$(call SIM_CELLS_JOB,$(TEST_DIR)/reset_x/rtl/files.f,reset_x_tb)" \
 	    tests/reset_x_tb.sv $(RTL_FILES) $(CELL_MODELS) $(RAM_MODELS)
 	@status=0; for seed in $(RESET_X_SEEDS); do \
-	    python3 tests/simulate.py --out $(TEST_DIR)/reset_x/netlist_$$seed --passing "$(RESET_X_PASS)" \
+	    python3 tests/simulate.py --out $(TEST_DIR)/reset_x/netlist_$$seed --passing "$(RESET_X_PASS)" $(LEVEL_DEFINES) \
 	        --run "$(call SIM_CELLS_JOB,$(TEST_DIR)/reset_x/netlist_$$seed/files.f,reset_x_tb)" --plusarg +seed=$$seed \
 	        tests/reset_x_tb.sv rtl/prs_pkg.sv $(CELL_MODELS) $(RAM_MODELS) $(TEST_NETLIST) || status=1; \
 	done; exit $$status
@@ -184,6 +184,7 @@ reset_x: $(CELL_MODELS)
 # A run that skips the TAP reset must fail on an unknown tap_tdo
 reset_x_catches: $(CELL_MODELS)
 	@python3 tests/simulate.py --out $(TEST_DIR)/reset_x_bad --passing "$(RESET_X_PASS)" --plusarg +skip_tap_reset \
+	    $(LEVEL_DEFINES) \
 	    --run "$(call SIM_CELLS_JOB,$(TEST_DIR)/reset_x_bad/files.f,reset_x_tb)" \
 	    tests/reset_x_tb.sv $(RTL_FILES) $(CELL_MODELS) $(RAM_MODELS) > $(TEST_DIR)/reset_x_bad.log 2>&1 || true
 	@if grep -q "^FAIL .*tap_tdo is unknown" $(TEST_DIR)/reset_x_bad.log && \
@@ -195,7 +196,7 @@ reset_x_catches: $(CELL_MODELS)
 netlist_bist: $(CELL_MODELS) $(TEST_STIL)
 	@status=0; for test in $(NETLIST_TESTS); do \
 	    python3 tests/netlist_bench.py --netlist $(TEST_NETLIST) --cells $(CELL_MODELS) --test $$test \
-	        --stil $(TEST_STIL) \
+	        --stil $(TEST_STIL) --design $(DESIGN_JSON) \
 	        --out $(TEST_DIR)/netlist_bench/$$test \
 	        --run "$(call SIM_CELLS_JOB,$(TEST_DIR)/netlist_bench/$$test/files.f,gien_prs_tb)" \
 	        || status=1; \

@@ -2,6 +2,7 @@
 """The project's testbench on a netlist"""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -10,6 +11,7 @@ import simulate
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 import stil  # noqa: E402
+import write_stil  # noqa: E402
 
 BENCH_LIST = "tb/files.f"
 BENCH_FILES = ["rtl/prs_pkg.sv", "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v",
@@ -50,6 +52,18 @@ def bench_files(cells, netlist):
         else:
             files.append(entry)
     return files + [cells, netlist]
+
+
+def design_defines(path):
+    """The defines of the design file and of its bench, which must agree where both set a name."""
+    with open(path) as handle:
+        design = json.load(handle)
+    entries = list(design.get("defines") or [])
+    entries += [entry for entry in (design.get("bench") or {}).get("defines") or [] if entry not in entries]
+    defines = write_stil.parse_defines(entries)
+    if len(defines) != len(entries):
+        raise ValueError(f"{path} gives one define two values: {' '.join(entries)}")
+    return entries, defines
 
 
 def scan_values(files, port):
@@ -108,13 +122,25 @@ def main():
     parser.add_argument("--test", default="bist")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--stil", help="play the TAP macros of this STIL file in the bist run")
+    parser.add_argument("--design", default="design.json", help="design file whose defines the bench takes")
     args = parser.parse_args()
 
-    if not os.path.isfile(args.netlist):
-        print(f"FAIL  {args.netlist} is missing")
-        return 1
+    for path in (args.netlist, args.design):
+        if not os.path.isfile(path):
+            print(f"FAIL  {path} is missing")
+            return 1
     print(f"Netlist bench: test {args.test} on {args.netlist}")
-    files = bench_files(args.cells, args.netlist)
+
+    # Compile the package and bench with the level's defines, which must give the netlist's stage count
+    try:
+        entries, defines = design_defines(args.design)
+        facts = write_stil.read_rtl("rtl", defines)
+        write_stil.match_stages(write_stil.Netlist(args.netlist), facts)
+    except (ValueError, OSError) as error:
+        print(f"FAIL  {error}")
+        return 1
+    print(f"Netlist bench: defines {' '.join(entries) or 'none'} from {args.design}, {facts['NUM_STAGES']} stages")
+    files = [f"+define+{entry}" for entry in entries] + bench_files(args.cells, args.netlist)
 
     # The scan enable must stay at 0. A scan_in pattern reaches no flop then, and only the gated scan_out.
     # scan_mode is raised only by the bench's update run, which this script does not run.

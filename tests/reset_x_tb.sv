@@ -216,6 +216,12 @@ module reset_x_tb;
     logic [RING_BITS-1:0] expected [$];
     int                   seed;
 
+    // refuse a design of another stage count than the package's
+    if ($bits(dut.out_vector) != VECTOR_BITS)
+      $fatal(1, "Reset X: the design has a %0d-bit out_vector, the package with %0d stages %0d bits",
+             $bits(dut.out_vector), NUM_STAGES, VECTOR_BITS);
+    $display("Reset X: %0d stages, IDCODE %h expected", NUM_STAGES, IDCODE_VALUE);
+
     skip_tap_reset = $test$plusargs("skip_tap_reset");
     seed = 1;
     void'($value$plusargs("seed=%d", seed));

@@ -51,9 +51,14 @@ def main():
     parser.add_argument("--passing", required=True, help="a line that only a passing run prints")
     parser.add_argument("--show", help="echo only the lines that match")
     parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define for every file, such as the level's PRS_STAGES=6")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
-    return run(args.files, args.out, args.run, args.plusarg, args.passing, args.show)
+    if args.define:
+        print(f"Simulating with {' '.join(args.define)}")
+    defines = [f"+define+{define}" for define in args.define]
+    return run(defines + args.files, args.out, args.run, args.plusarg, args.passing, args.show)
 
 
 if __name__ == "__main__":
