@@ -140,7 +140,7 @@ RESET_X_PASS := Reset X: [0-9]+ samples, 0 failures
 LEVEL_DEFINES := $(addprefix --define ,$(RTL_DEFINES))
 
 .PHONY: scan_shift scan_shift_catches reset_x reset_x_catches netlist_bist chain_report chain_report_catches \
-        stil_catches stil_pattern stil_pattern_catches
+        stil_catches stil_pattern stil_pattern_catches level_catches
 
 $(CELL_MODELS): tests/netlist_cells.py tests/models/tap_flops.v
 	@python3 tests/netlist_cells.py $@ --own tests/models/tap_flops.v
@@ -256,3 +256,30 @@ chain_report_catches:
 	    echo "PASS: the chain report caught the imbalance, the long hop, the missing lockup and the broken link"; \
 	else echo "FAIL: the chain report missed a fault"; grep "^\(PASS\|FAIL\)" $(TEST_DIR)/chain_report_bad/run.log; exit 1; fi
 
+# The STIL writer, the netlist bench and the reset test must each refuse the level's netlist when given the
+# other stage count
+OTHER_STAGES := $(if $(filter PRS_STAGES=6,$(RTL_DEFINES)),5,6)
+LEVEL_BAD_DIR := $(TEST_DIR)/level_bad
+level_catches: $(CELL_MODELS) $(TEST_STIL)
+	@mkdir -p $(LEVEL_BAD_DIR)
+	@echo '{"defines": ["PRS_STAGES=$(OTHER_STAGES)"]}' > $(LEVEL_BAD_DIR)/design.json
+	@python3 scripts/write_stil.py --netlist $(TEST_NETLIST) --chains $(TEST_CHAINS) --define PRS_STAGES=$(OTHER_STAGES) \
+	    --out $(LEVEL_BAD_DIR)/other.stil > $(LEVEL_BAD_DIR)/stil.log 2>&1 || true
+	@python3 tests/netlist_bench.py --netlist $(TEST_NETLIST) --cells $(CELL_MODELS) --test bist --stil $(TEST_STIL) \
+	    --design $(LEVEL_BAD_DIR)/design.json --out $(LEVEL_BAD_DIR)/bench \
+	    --run "$(call SIM_CELLS_JOB,$(LEVEL_BAD_DIR)/bench/files.f,gien_prs_tb)" > $(LEVEL_BAD_DIR)/bench.log 2>&1 || true
+	@python3 tests/simulate.py --out $(LEVEL_BAD_DIR)/reset_x --passing "$(RESET_X_PASS)" --define PRS_STAGES=$(OTHER_STAGES) \
+	    --run "$(call SIM_CELLS_JOB,$(LEVEL_BAD_DIR)/reset_x/files.f,reset_x_tb)" \
+	    tests/reset_x_tb.sv rtl/prs_pkg.sv $(CELL_MODELS) $(RAM_MODELS) $(TEST_NETLIST) > $(LEVEL_BAD_DIR)/reset_x.log 2>&1 || true
+	@status=0; \
+	for log in stil bench; do \
+	    if grep -q "^FAIL  the netlist has a .*-bit out_vector and .* macros, and the RTL with $(OTHER_STAGES) stages" \
+	        $(LEVEL_BAD_DIR)/$$log.log && ! grep -q "^Simulating" $(LEVEL_BAD_DIR)/$$log.log; then \
+	        echo "PASS: the $$log run refused the netlist with $(OTHER_STAGES) stages"; \
+	    else echo "FAIL: the $$log run took the netlist with $(OTHER_STAGES) stages"; tail -3 $(LEVEL_BAD_DIR)/$$log.log; status=1; fi; \
+	done; \
+	if grep -q "the design has a [0-9]*-bit out_vector, the package with $(OTHER_STAGES) stages" $(LEVEL_BAD_DIR)/reset_x.log && \
+	    ! grep -Eq "$(RESET_X_PASS)" $(LEVEL_BAD_DIR)/reset_x.log; then \
+	    echo "PASS: the reset test refused the netlist with $(OTHER_STAGES) stages"; \
+	else echo "FAIL: the reset test took the netlist with $(OTHER_STAGES) stages"; tail -3 $(LEVEL_BAD_DIR)/reset_x.log; status=1; fi; \
+	exit $$status
