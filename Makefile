@@ -240,10 +240,13 @@ stil_catches:
 	    echo "PASS: the STIL check caught the swapped cells, the dropped mark, the wrong length and the unknown cell"; \
 	else echo "FAIL: the STIL check missed a planted fault"; grep "^\(PASS\|FAIL\|STIL check\)" $(STIL_BAD_LOG); exit 1; fi
 
-# Chain report and the hand-off chain definitions
+# Chain report and the hand-off chain definitions. Those of another layout than the final one go to the
+# test folder, so that the views never take them.
+CHAIN_REPORT_DIR := $(if $(filter $(FLOW_DIR)/final.def,$(TEST_DEF)),$(FLOW_DIR),$(TEST_DIR)/chain_report)
 chain_report:
+	@mkdir -p $(CHAIN_REPORT_DIR)
 	python3 scripts/chain_report.py --chains $(TEST_CHAINS) --def $(TEST_DEF) \
-	    --report $(FLOW_DIR)/scan_chains.rpt --handoff $(FLOW_DIR)/scan_chains.def
+	    --report $(CHAIN_REPORT_DIR)/scan_chains.rpt --handoff $(CHAIN_REPORT_DIR)/scan_chains.def
 
 # Chains with four faults must fail on each
 chain_report_catches:

@@ -186,7 +186,7 @@ def write_report(path, args, summaries, checks, problems):
     lengths = [summary["cells"] for summary in summaries]
     worst = max(summaries, key=lambda summary: summary["hop"], default=None)
     with open(path, "w") as handle:
-        handle.write("Scan chains of gien_prs\n\n")
+        handle.write(f"Scan chains of {args.level}\n\n")
         handle.write(f"Chain file  {args.chains}\nLayout      {args.def_path}\n\n")
         handle.write(f"{'Chain':>5}  {'Scan in':<12} {'Scan out':<13} {'Cells':>5} {'Lockups':>7} "
                      f"{'Inversions':>10}  {'Out':<9} {'Longest hop (um)':>16}  Clocks\n")
@@ -250,6 +250,7 @@ def main():
     parser.add_argument("--report", default="build/flow/scan_chains.rpt")
     parser.add_argument("--handoff", default="build/flow/scan_chains.def")
     parser.add_argument("--command", default="make chain_report", help="the command named in the hand-off header")
+    parser.add_argument("--level", default=os.environ.get("LEVEL", "gien_prs"), help="the part named in the report")
     args = parser.parse_args()
 
     for path in (args.chains, args.def_path, args.settings):
