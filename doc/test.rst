@@ -3,15 +3,24 @@ Gien-PRS test guide
 
 Gien-PRS is tested in two ways. Every flop outside the TAP is a scan flop on one of
 16 chains, which you load and unload at 100 MHz and capture at the functional clock.
-The ten table macros are tested by a March C- memory BIST, which you start and read
+The table macros are tested by a March C- memory BIST, which you start and read
 through the IEEE 1149.1 TAP. This guide gives the pin sequences, the timing and the
 test times, and describes the STIL file that carries them to your pattern generation
 and tester. The ports and TAP registers are defined in :doc:`interface`, and the modes
 in the "Modes" section of :doc:`specification`.
 
-Each number below is read from the RTL, the constraints or the final netlist, and its
-source is named. Chain and timing figures are those of the final netlist, chain file and
-ECO stage log of the layout at commit ``033381a``.
+Two parts are built from the same RTL, as the specification's "Pipeline and latency"
+section describes: the five-stage part ``gien_prs`` with ten macros, and the six-stage
+derivative ``gien_prs_s6`` with twelve, which is built with ``PRS_STAGES`` set to 6.
+Both are tested the same way. The chain lengths, the IDCODE, the number of fail bits,
+the BIST drain and the scan test times differ, and each is given for both parts where
+it appears.
+
+Each number below is read from the RTL, the constraints or a final netlist, and its
+source is named. The five-stage part's chain and timing figures are those of the final
+netlist, chain file and ECO stage log of the layout at commit ``033381a``. The six-stage
+part's are those of ``build/s6/flow/final.v``, its chain file and ECO stage log, from the
+six-stage layout made with the flow of commit ``c68f1ea``.
 
 Test modes
 ----------
@@ -131,7 +140,8 @@ and output delays of 5000 ps on ``scan_en``, ``scan_mode``, ``scan_in`` and
 before the next, which is exactly what the constraints time. ``scan_out`` is valid at most 5 ns after the edge that shifts it, and is strobed
 9 ns after that edge, at 4 ns of the next cycle. The first strobe of a load therefore
 shows the last cell's captured value through its QN. The ECO stage of the layout reported the shift
-mode met with 4,580.3 ps of setup slack at SS and 9.0 ps of hold at FF.
+mode met with 4,580.3 ps of setup slack at SS and 9.0 ps of hold at FF, and in the
+six-stage part with 4,628.9 ps and 9.0 ps.
 
 ``scan_en`` reaches every SE pin and clock gate test enable through buffers, and only
 the shift constraints time it, as an input with a 5 ns budget. Change it only in a cycle
@@ -169,11 +179,29 @@ Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 and 14 hold
 The 11,831 cells are listed in order in the STIL file and in ``scan_chains.def``, and the
 chain report (``make chain_report``) gives the longest hop between cells, 21.8 um.
 
+The six-stage part has 14,480 cells, 905 on every chain, so every chain inverts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Cells each
+     - ``scan_in`` to ``scan_out``
+     - Lockup latches
+   * - 0 to 15
+     - 905
+     - inverted
+     - 2, 0, 8, 6, 4, 4, 6, 2, 4, 3, 2, 3, 2, 9, 0, 4
+
+Chains 1 and 14 hold ``core_clk`` cells only. The chain report gives a longest hop of
+20.7 um.
+
 Wherever a chain passes from one clock to the other, a ``DLLx1`` lockup latch sits on
 the launching cell's clock. The latch is open while its clock is low, so it holds the
 bit through the high phase, and the cell on the other clock takes it at the next rising
 edge even if the two clock trees are skewed. With the clocks in phase it adds no shift
-cycle. There are 52, and the STIL file names each with the cell that it follows.
+cycle. There are 52 in the five-stage part and 59 in the six-stage part, and the STIL
+file names each with the cell that it follows.
 
 Scan outputs
 ~~~~~~~~~~~~
@@ -235,7 +263,8 @@ significant bit first from ``tap_tdi`` towards ``tap_tdo``. Codes and values com
    * - IDCODE
      - 0001
      - 32 bits
-     - 0x16A5_0001 (``IDCODE_VALUE``)
+     - 0x16A5_0001 in the five-stage part and 0x16A6_0001 in the six-stage part
+       (``IDCODE_VALUE``)
    * - MBIST_START
      - 0100
      - 32 bits. Update-DR with 0xC3A5_5A3C (``MBIST_START_CODE``) in it starts BIST.
@@ -264,10 +293,10 @@ significant bit first from ``tap_tdi`` towards ``tap_tdo``. Codes and values com
    * - 2
      - pass
      - done, and no macro failed
-   * - 3 to 12
+   * - 3 to 12, or 3 to 14 in the six-stage part
      - fail
      - one sticky bit per macro, listed below, valid only with done
-   * - 13 to 15
+   * - 13 to 15, or 15 in the six-stage part
      - unused
      - 0
 
@@ -334,9 +363,13 @@ cycles after the start is taken. Taking the start costs up to 3 more cycles (two
 synchronizer flops and the edge detector), 2,571 in all, 2.142 us at 833.3 ps. Done then
 needs two TCK cycles to cross the TAP's synchronizer.
 
-The STIL pattern waits 110 TCK cycles, 2.20 us, which covers the 2,571 core cycles and
-the two TCK cycles. The status is captured at the rising edge of the 13th cycle of the
-status macro, 2.47 us after the start pulse rises.
+In the six-stage part ``DRAIN_LAST`` is 8, for six stage registers, so the drain takes
+9 cycles, done rises 2,569 cycles after the start is taken, and the run takes 2,572
+cycles in all, 2.143 us.
+
+The STIL pattern of either part waits 110 TCK cycles, 2.20 us, which covers the 2,571 or
+2,572 core cycles and the two TCK cycles. The status is captured at the rising edge of
+the 13th cycle of the status macro, 2.47 us after the start pulse rises.
 
 Reading a fail
 ~~~~~~~~~~~~~~
@@ -344,7 +377,8 @@ Reading a fail
 Each collar compares the read data of its two macros one cycle after every checked read
 and keeps a sticky fail bit for each, set by any mismatched bit of any read in the run.
 Status bit *i* is strobed in cycle 14 + *i* of the ``tap_mbist_status`` macro, counting
-from 1, so a tester fail in cycles 17 to 26 names one macro:
+from 1, so a tester fail in cycles 17 to 26 (17 to 28 in the six-stage part) names one
+macro:
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +392,12 @@ from 1, so a tester fail in cycles 17 to 26 names one macro:
    * - 4, 6, 8, 10, 12
      - 18, 20, 22, 24, 26
      - 256 x 64 of stage 1 to 5, ``g_stage[k].u_stage.u_table.u_sram_narrow.u_ram``
+   * - 13, six-stage part only
+     - 27
+     - 256 x 128 of stage 6, ``g_stage[5].u_stage.u_table.u_sram_wide.u_ram``
+   * - 14, six-stage part only
+     - 28
+     - 256 x 64 of stage 6, ``g_stage[5].u_stage.u_table.u_sram_narrow.u_ram``
 
 Here *k* is the stage number less one. A failing run reads done without pass, for example
 0x0042 when only stage 2's 256 x 64 macro failed.
@@ -404,25 +444,27 @@ Test times
    :header-rows: 1
 
    * - Test
-     - Cycles
-     - Time
-   * - One scan load or unload, 740-cell chains
-     - 740 at 10 ns
-     - 7.40 us
-   * - One scan pattern, load and unload overlapped, with capture
-     - 743 at 10 ns (``scan_en`` rise, 740 shifts, two capture cycles)
-     - 7.43 us
-   * - Memory BIST from the start pulse to done
-     - 2,571 at 833.3 ps
-     - 2.14 us
-   * - IDCODE readout from Run-Test/Idle
-     - 47 at 20 ns
-     - 0.94 us
-   * - ``tap_bist``: power-up, IDCODE, BIST start, wait and status
-     - 246 at 20 ns
-     - 4.92 us
+     - Five-stage part
+     - Six-stage part
+   * - One scan load or unload, at 10 ns a cycle
+     - 740 cycles, 7.40 us
+     - 905 cycles, 9.05 us
+   * - One scan pattern, load and unload overlapped, with capture (``scan_en`` rise,
+       the shifts and two capture cycles, at 10 ns)
+     - 743 cycles, 7.43 us
+     - 908 cycles, 9.08 us
+   * - Memory BIST from the start pulse to done, at 833.3 ps
+     - 2,571 cycles, 2.14 us
+     - 2,572 cycles, 2.14 us
+   * - IDCODE readout from Run-Test/Idle, at 20 ns
+     - 47 cycles, 0.94 us
+     - 47 cycles, 0.94 us
+   * - ``tap_bist``: power-up, IDCODE, BIST start, wait and status, at 20 ns
+     - 246 cycles, 4.92 us
+     - 246 cycles, 4.92 us
 
-A scan test of *N* patterns takes about *N* times 7.43 us and one final unload.
+A scan test of *N* patterns takes about *N* times 7.43 us, or 9.08 us in the six-stage
+part, and one final unload.
 
 The STIL file
 -------------
@@ -430,7 +472,10 @@ The STIL file
 ``make views`` writes ``build/views/gien_prs.stil`` (IEEE 1450) with
 ``scripts/write_stil.py`` from the final netlist, the chain file, ``rtl/prs_pkg.sv``,
 ``rtl/prs_tap.sv``, ``rtl/prs_mbist.sv`` and the shift, capture and memory BIST
-constraints. It holds:
+constraints. ``make views LEVEL=gien_prs_s6`` writes ``build/s6/views/gien_prs.stil`` for
+the six-stage part. The script reads the package with the level's defines, which make
+passes in ``RTL_DEFINES`` and which you can also give with ``--define PRS_STAGES=6``, and
+the file's header names them. It holds:
 
 .. list-table::
    :header-rows: 1
@@ -465,6 +510,12 @@ periods, the TAP macros must shift the RTL's codes and expect its IDCODE and a p
 status, and the pattern must wait out BIST. ``make stil_catches`` shows this check
 failing on four faults planted in a copy.
 
+The script refuses a netlist whose ``out_vector`` width and macro count are not those of
+the stage count that the defines give, so that one part's netlist cannot get the other
+part's IDCODE and BIST timing. The netlist bench and the reset test refuse such a netlist
+too, and ``make level_catches`` gives each of the three the level's netlist with the
+other stage count and passes only when all three stop.
+
 Three netlist simulations read the file:
 
 .. list-table::
@@ -483,11 +534,33 @@ Three netlist simulations read the file:
      - The whole ``tap_bist`` pattern, every input change and strobe at its time, with
        ``core_clk`` and ``ring_clk`` running inside each TCK cycle.
 
+Running the netlist tests
+-------------------------
+
+``make own_checks`` runs every own script on the five-stage part's final layout and
+netlist in ``build/flow``: the feed points, the routed floorplan, the SLVT share, the
+chain report, the scan shift, the reset test, the netlist BIST and the STIL pattern.
+``make own_checks LEVEL=gien_prs_s6`` does the same for the six-stage part in
+``build/s6/flow``. Each level compiles the package, the RTL and the bench with the defines
+of its design file.
+
+To test another netlist of a level, such as the placed one, name it with its chain file,
+layout and a STIL file of its own, which make writes:
+
+.. code-block:: shell
+
+   make scan_shift netlist_bist stil_pattern chain_report LEVEL=gien_prs_s6 \
+       TEST_NETLIST=build/s6/flow/7_detail_place.v TEST_CHAINS=build/s6/flow/scan_chains.tsv \
+       TEST_DEF=build/s6/flow/7_detail_place.def TEST_STIL=build/s6/tests/placed.stil
+
+The chain report of a layout other than the final one goes to the level's
+``tests/chain_report`` folder, so that the views never take it.
+
 What was run
 ------------
 
-These runs were made by ``make signoff`` on the final netlist of the layout at commit
-``033381a`` (run 007 in the run records):
+These runs were made by ``make signoff`` on the five-stage part's final netlist of the
+layout at commit ``033381a`` (run 007 in the run records):
 
 .. list-table::
    :header-rows: 1
@@ -510,5 +583,48 @@ The catches (``make scan_shift_catches``, ``make stil_catches``,
 netlist, and ``make bench_sim`` passed 11 of 11 bench runs on the RTL, at commit
 ``d3445b6``. ``make stil_catches`` also runs in ``make ci``.
 
+With the scripts at commit ``6583498``, which take the level's defines,
+``make own_checks`` passed again on the same five-stage files. The STIL file written from
+them equals the one above line for line, and ``scan_chains.rpt`` and ``scan_chains.def``
+are unchanged. The catches,
+``make reset_x_catches``, ``make chain_report_catches`` and ``make level_catches`` among
+them, each caught their fault there.
+
+With the same scripts, ``make own_checks LEVEL=gien_prs_s6`` ran on
+``build/s6/flow/final.v`` and ``final.def`` of the six-stage layout made with the flow of
+commit ``c68f1ea``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make power_sources``
+     - 615 VDD and 630 VSS feed points match
+   * - ``make final_floorplan``
+     - every check passes, utilization 49.57% after routing
+   * - ``make vt_share_final``
+     - SLVT 0.0% of 67,606 cells
+   * - ``make chain_report``
+     - 6 of 6 checks pass, 16 chains of 905 cells, longest hop 20.7 um
+   * - ``make views`` (STIL file)
+     - 11 of 11 checks pass, IDCODE 0x16A6_0001
+   * - ``make scan_shift``
+     - 16 of 16 chains pass, every cell in order
+   * - ``make reset_x``
+     - the RTL and three netlist runs pass, 2,187 samples each, IDCODE 0x16A6_0001 read
+   * - ``make netlist_bist``
+     - the memory BIST run passes with the file's TAP macros and wait
+   * - ``make stil_pattern``
+     - 246 vectors, 238 strobes, 0 mismatches
+
+The catches ``make stil_catches``, ``make chain_report_catches``,
+``make scan_shift_catches``, ``make reset_x_catches``, ``make stil_pattern_catches`` and
+``make level_catches`` each caught their fault at this level on the same netlist. On the
+placed netlist ``build/s6/flow/7_detail_place.v`` of that layout, the STIL file, the chain
+report, the scan shift, the reset test, the netlist BIST, the STIL pattern and the same
+catches also passed.
+
 Not run: ``test_setup``, ``load_unload`` with pattern data, the capture procedures and
-``scan_exit`` in any simulation, pattern generation, and any tester.
+``scan_exit`` in any simulation, a memory BIST run with a failing macro on a netlist,
+pattern generation, and any tester.
