@@ -52,19 +52,39 @@ vt_share_final:
 # Checks of every landing
 ci: tables tables_catches stil_catches power_sources_catches bench ci_flow equiv equiv_catches early
 
-# Table images, which are committed, must match the protocol graph
+# Compare the images that the table compiler wrote into $(1) with those committed in $(2), below the title line
+define compare_tables
+for file in $(1)/*.hex; do cmp -s <(tail -n +2 $$file) <(tail -n +2 $(2)/$$(basename $$file)) || \
+    { echo "FAIL: $(2)/$$(basename $$file) differs from the protocol graph"; exit 1; }; done
+endef
+
+# Table images, which are committed, must match the protocol graph: seven deep in tb/tables, of which the
+# five-stage part reads the first five, and six deep in tb/tables_s6
 tables:
 	tclsh tests/tablegen.tcl tests/cases/protocol_graph.txt $(BUILD)/tables
-	@for file in $(BUILD)/tables/*.hex; do cmp -s <(tail -n +2 $$file) <(tail -n +2 tb/tables/$$(basename $$file)) || \
-	    { echo "FAIL: tb/tables/$$(basename $$file) differs from the protocol graph"; exit 1; }; done
+	@$(call compare_tables,$(BUILD)/tables,tb/tables)
+	tclsh tests/tablegen.tcl -stages 6 tests/cases/protocol_graph.txt $(BUILD)/tables_s6
+	@$(call compare_tables,$(BUILD)/tables_s6,tb/tables_s6)
 	@echo "PASS: the table images match the protocol graph"
 
-# A graph that overflows a table must be refused
+# A graph that overflows a table must be refused at seven and at six stages, and seven-deep images,
+# whose last stage leads on, must not pass for the six-deep ones
 tables_catches:
 	@mkdir -p $(BUILD)/tables_bad
-	@if tclsh tests/tablegen.tcl tests/cases/protocol_graph_overflow.txt $(BUILD)/tables_bad > $(BUILD)/tables_bad.log 2>&1; then \
-	    echo "FAIL: the table compiler accepted a graph that does not fit"; exit 1; fi
-	@grep -q "does not fit" $(BUILD)/tables_bad.log && echo "PASS: the table compiler refused the overflowing graph"
+	@for stages in 7 6; do \
+	    if tclsh tests/tablegen.tcl -stages $$stages tests/cases/protocol_graph_overflow.txt $(BUILD)/tables_bad \
+	        > $(BUILD)/tables_bad.log 2>&1; then \
+	        echo "FAIL: the table compiler accepted a graph that does not fit in $$stages stages"; exit 1; fi; \
+	    grep -q "does not fit" $(BUILD)/tables_bad.log || \
+	        { echo "FAIL: the table compiler failed for another reason"; cat $(BUILD)/tables_bad.log; exit 1; }; \
+	done
+	@echo "PASS: the table compiler refused the overflowing graph at seven and at six stages"
+	@tclsh tests/tablegen.tcl tests/cases/protocol_graph.txt $(BUILD)/tables_deep > $(BUILD)/tables_deep.log
+	@if ( $(call compare_tables,$(BUILD)/tables_deep,tb/tables_s6) ) > $(BUILD)/tables_deep.log; then \
+	    echo "FAIL: seven-deep images passed for the six-deep ones"; exit 1; \
+	elif grep -q "^FAIL: tb/tables_s6/stage6.hex differs" $(BUILD)/tables_deep.log; then \
+	    echo "PASS: the comparison caught the seven-deep image of stage 6"; \
+	else echo "FAIL: the comparison failed for another reason"; cat $(BUILD)/tables_deep.log; exit 1; fi
 
 # Every bench run in the four-state simulator
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" 2>/dev/null)
