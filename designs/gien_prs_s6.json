@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/tables"
+      "tb/tables_s6"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
