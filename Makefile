@@ -11,7 +11,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: ci bench bench_sim tables tables_catches early equiv equiv_catches signoff own_checks final_floorplan \
+.PHONY: ci bench bench_sim latency_catches tables tables_catches early equiv equiv_catches signoff own_checks final_floorplan \
         power_sources power_sources_catches
 
 # Whole level from a clean checkout: layout to GDS, the sign-off command and the project's own scripts.
@@ -50,7 +50,7 @@ vt_share_final:
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.def
 
 # Checks of every landing
-ci: tables tables_catches stil_catches power_sources_catches bench ci_flow equiv equiv_catches early
+ci: tables tables_catches latency_catches stil_catches power_sources_catches bench ci_flow equiv equiv_catches early
 
 # Compare the images that the table compiler wrote into $(1) with those committed in $(2), below the title line
 define compare_tables
@@ -86,16 +86,29 @@ tables_catches:
 	    echo "PASS: the comparison caught the seven-deep image of stage 6"; \
 	else echo "FAIL: the comparison failed for another reason"; cat $(BUILD)/tables_deep.log; exit 1; fi
 
-# Every bench run in the four-state simulator
+# Every bench run in the four-state simulator, with the level's bench defines
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" 2>/dev/null)
+BENCH_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench'].get('defines') or []))")
 bench_sim:
 	@mkdir -p $(BUILD)/bench_sim
+	@echo "Bench runs of $(LEVEL), defines: $(or $(BENCH_DEFINES),none)"
 	@status=0; for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-z0-9_=\n' '_'); \
-	    $(call BENCH_SIM_JOB,$$args) > $(BUILD)/bench_sim/$$name.log 2>&1; \
+	    $(call BENCH_SIM_JOB,$$args,$(BENCH_DEFINES)) > $(BUILD)/bench_sim/$$name.log 2>&1; \
 	    if [ "$$(tail -1 $(BUILD)/bench_sim/$$name.log)" = "BENCH PASS" ]; then echo "PASS  $$args"; \
 	    else echo "FAIL  $$args"; status=1; fi; \
 	done; exit $$status
+
+# The workload run must fail when the bench demands 14 cycles, one off the latency of either part
+LATENCY_BAD_LOG := $(BUILD)/bench_sim/latency_bad.log
+latency_catches:
+	@mkdir -p $(BUILD)/bench_sim
+	@$(call BENCH_SIM_JOB,+test=workload +latency_expected=14,$(BENCH_DEFINES)) > $(LATENCY_BAD_LOG) 2>&1 || true
+	@if [ "$$(tail -1 $(LATENCY_BAD_LOG))" != "BENCH PASS" ] && \
+	    grep -q "^ERROR .*left after 1[35] cycles, expected 14" $(LATENCY_BAD_LOG) && \
+	    grep -q "BENCH FAIL" $(LATENCY_BAD_LOG); then \
+	    echo "PASS: the bench failed the packets whose latency differs from the one demanded"; \
+	else echo "FAIL: the bench passed a latency other than the one demanded"; tail -3 $(LATENCY_BAD_LOG); exit 1; fi
 
 # Bench, coverage and mutants, design and lock through sign-off
 bench:
