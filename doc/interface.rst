@@ -2,11 +2,44 @@ Gien-PRS interface
 ==================
 
 Gien-PRS takes one packet per core clock cycle from the port group's calendar and
-sends a fixed-width header vector east exactly 13 cycles later. This page gives
+sends a fixed-width header vector east a fixed number of cycles later. This page gives
 everything that can be seen at the ports: the packet and vector buses, the table
 entry, the configuration ring, the TAP and the scan ports, and the outcome wherever
 two requests meet on one resource. The behaviour behind it is in the
 specification (:doc:`specification`).
+
+Parts
+-----
+
+Two parts are built from the same RTL and differ only in the number of parse
+stages. Everything on this page holds for both unless a figure is given for each.
+The latency follows the specification's "Pipeline and latency" section
+(2 x stages + 3 cycles), and the testbench measures it for every packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Parse stages
+     - Macros
+     - ``out_vector``
+     - Latency
+     - Ring nodes
+     - IDCODE
+   * - Gien-PRS (release 1.0)
+     - 5
+     - 10
+     - 360 bits
+     - 13 cycles
+     - 6
+     - 0x16A5_0001
+   * - Six-stage derivative
+     - 6
+     - 12
+     - 432 bits
+     - 15 cycles
+     - 7
+     - 0x16A6_0001
 
 Ports
 -----
@@ -61,9 +94,9 @@ except ``tap_tdo``, which changes on the falling edge of ``tap_tck``.
      - A parsed packet is on the bus in this cycle.
    * - ``out_vector``
      - out
-     - 360
+     - 360 or 432
      - core
-     - Header vector, one 72-bit slice per parse stage.
+     - Header vector, one 72-bit slice per parse stage (see `Parts`_).
    * - ``out_payload_offset``
      - out
      - 14
@@ -152,16 +185,17 @@ Packet bus and header vector
 ----------------------------
 
 A packet presented with ``in_valid`` high in the cycle that ends at core clock
-edge *n* appears with ``out_valid`` high in the cycle that ends at edge *n* + 15.
-The latency is the same for every packet, and every cycle can carry a packet, so
-throughput is one packet per cycle (1.2 Gpps). No packet is ever held back or
-reordered.
+edge *n* appears with ``out_valid`` high in the cycle that ends at edge *n* + 13
+on the five-stage part and at edge *n* + 15 on the six-stage part. The latency is
+the same for every packet, and every cycle can carry a packet, so throughput is
+one packet per cycle (1.2 Gpps). No packet is ever held back or reordered.
 
 A packet is accepted only while parse enable is 1 and the core is out of reset.
 Otherwise ``in_valid`` is ignored and nothing comes out for that cycle.
 
-The vector holds one slice per stage. Stage *k* (1 to 5) writes
-``out_vector[72k-1:72k-72]``:
+The vector holds one slice per stage. Stage *k* (1 to 5, or 1 to 6) writes
+``out_vector[72k-1:72k-72]``, so the vector is 360 bits wide on the five-stage part
+and 432 bits on the six-stage part:
 
 .. list-table::
    :header-rows: 1
@@ -302,14 +336,65 @@ State 0 means that the parse has ended. A packet that reaches a stage in state 0
 passes it without a lookup and with an empty slice, so entry 0 of each table is
 never read by traffic.
 
+Table images
+~~~~~~~~~~~~
+
+The testbench loads the protocol graph of ``tests/cases/protocol_graph.txt``
+(Ethernet with 802.1ad and 802.1Q tags, MPLS, IPv4, IPv6 and its extension
+headers, TCP, UDP, GRE and VXLAN with the inner Ethernet), unrolled by depth into
+one image per stage by the table compiler, ``tests/tablegen.tcl``. The images are
+committed with a title line that gives the command that wrote them, and
+``make tables`` rebuilds them and fails on any difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Images
+     - Command
+     - Read by
+   * - ``tb/tables``, seven deep
+     - ``tclsh tests/tablegen.tcl tests/cases/protocol_graph.txt tb/tables``
+     - the five-stage part (stages 1 to 5)
+   * - ``tb/tables_s6``, six deep
+     - ``tclsh tests/tablegen.tcl -stages 6 tests/cases/protocol_graph.txt tb/tables_s6``
+     - the six-stage part
+
+Stages 1 to 5 are the same in both sets. In the last stage of a set, a transition
+to a further header gives state 255, which only marks the parse as unfinished so
+that the output unit sets the depth error. The compiler refuses a graph that needs
+more than 255 states in any stage. It reported this occupancy in ``make tables``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - States used, of 255
+     - 2
+     - 5
+     - 9
+     - 10
+     - 11
+     - 11
+     - 11 (seven-deep set only)
+
+The six-stage tables therefore use at most 11 of the 255 states of any stage.
+
 Configuration ring
 ------------------
 
 The ring carries 32-bit words, one per ``ring_clk`` cycle with ``ring_in_valid``
-high. It passes through six nodes in order, node 0 then nodes 1 to 5, and leaves
-on ``ring_out``. A word that a node does not take is passed on one ring cycle
-later, so a word that no node takes appears on ``ring_out`` six cycles after it
-entered.
+high. It passes through one node more than there are stages, in order, node 0
+then one node for each stage (nodes 1 to 5, or 1 to 6), and leaves on
+``ring_out``. A word that a node does not take is passed on one ring cycle later,
+so a word that no node takes appears on ``ring_out`` six cycles after it entered
+on the five-stage part and seven cycles after on the six-stage part.
 
 Word formats
 ~~~~~~~~~~~~
@@ -330,13 +415,14 @@ The first word of a command or response is its header:
      - Command: 1 write, 2 read. Response: 1 done, 2 data, 3 busy.
    * - 27:24
      - ``node``
-     - 0 to 5. A command for any other node is passed through by every node.
+     - 0 to the number of stages. A command for any other node is passed through
+       by every node.
    * - 23:8
      - reserved
      - Write 0. Copied into the response.
    * - 7:0
      - ``addr``
-     - Table state (nodes 1 to 5) or register (node 0).
+     - Table state (the stages' nodes) or register (node 0).
 
 The data words follow the header in consecutive ring cycles, lowest bits first:
 
@@ -345,7 +431,7 @@ The data words follow the header in consecutive ring cycles, lowest bits first:
 
    * - Message
      - Words after the header
-   * - Write to node 1 to 5
+   * - Write to a stage's node
      - 6: entry bits 31:0, 63:32, ... 191:160
    * - Write to node 0
      - 1: the register value in bits 7:0
@@ -353,7 +439,7 @@ The data words follow the header in consecutive ring cycles, lowest bits first:
      - none
    * - Response done or busy
      - none
-   * - Response data from node 1 to 5
+   * - Response data from a stage's node
      - 6, as for a write
    * - Response data from node 0
      - 1: the register value in bits 7:0, upper bits 0
@@ -392,7 +478,7 @@ Node 0 registers
      - reads 0, writes ignored
      -
 
-Nodes 1 to 5 address stage 1 to 5's table. Neither reset changes the tables or the
+Node *k* addresses stage *k*'s table. Neither reset changes the tables or the
 initial states. At power-up they are unknown until written.
 
 Pacing rule
@@ -423,7 +509,8 @@ BYPASS and IDCODE registers. It has no TRST and no boundary-scan register.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x16A5_0001. Loaded in Test-Logic-Reset.
+     - 32 bits, 0x16A5_0001 on the five-stage part (part number 0x6A50) and
+       0x16A6_0001 on the six-stage part (0x6A60). Loaded in Test-Logic-Reset.
    * - MBIST_START
      - 0100
      - 32 bits. Update-DR with the value 0xC3A5_5A3C starts memory BIST.
@@ -438,23 +525,64 @@ The instruction register is 4 bits and captures 0001. Registers shift least
 significant bit first, from ``tap_tdi`` towards ``tap_tdo``. The IDCODE's
 manufacturer field (bits 11:1) is 0 and is set at chip integration.
 
-MBIST_STATUS bits:
+MBIST_STATUS has a fail bit for each macro, so the fail field is 10 bits wide on
+the five-stage part and 12 bits on the six-stage part. Bit 3 + 2(k-1) is stage
+*k*'s 256 x 128 macro and bit 4 + 2(k-1) its 256 x 64 macro, and the bits above
+the field read 0:
 
 .. list-table::
    :header-rows: 1
 
    * - Bit
-     - Meaning
+     - Five-stage part
+     - Six-stage part
    * - 0
+     - busy: BIST is running
      - busy: BIST is running
    * - 1
      - done: BIST has finished since the last start or core reset
+     - done: BIST has finished since the last start or core reset
    * - 2
      - pass: done, and no macro failed
-   * - 12:3
-     - fail, one per macro: bit 3 + 2(k-1) is stage *k*'s 256 x 128 macro and
-       bit 4 + 2(k-1) its 256 x 64 macro
-   * - 15:13
+     - pass: done, and no macro failed
+   * - 3
+     - fail of stage 1's 256 x 128 macro
+     - fail of stage 1's 256 x 128 macro
+   * - 4
+     - fail of stage 1's 256 x 64 macro
+     - fail of stage 1's 256 x 64 macro
+   * - 5
+     - fail of stage 2's 256 x 128 macro
+     - fail of stage 2's 256 x 128 macro
+   * - 6
+     - fail of stage 2's 256 x 64 macro
+     - fail of stage 2's 256 x 64 macro
+   * - 7
+     - fail of stage 3's 256 x 128 macro
+     - fail of stage 3's 256 x 128 macro
+   * - 8
+     - fail of stage 3's 256 x 64 macro
+     - fail of stage 3's 256 x 64 macro
+   * - 9
+     - fail of stage 4's 256 x 128 macro
+     - fail of stage 4's 256 x 128 macro
+   * - 10
+     - fail of stage 4's 256 x 64 macro
+     - fail of stage 4's 256 x 64 macro
+   * - 11
+     - fail of stage 5's 256 x 128 macro
+     - fail of stage 5's 256 x 128 macro
+   * - 12
+     - fail of stage 5's 256 x 64 macro
+     - fail of stage 5's 256 x 64 macro
+   * - 13
+     - 0
+     - fail of stage 6's 256 x 128 macro
+   * - 14
+     - 0
+     - fail of stage 6's 256 x 64 macro
+   * - 15
+     - 0
      - 0
 
 Pass and fail are valid only while done is 1, and read 0 otherwise.
