@@ -13,8 +13,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: ci ci_level bench bench_sim tables tables_catches early equiv equiv_catches signoff signoff_levels own_checks \
-        final_floorplan power_sources power_sources_catches reset_path
+.PHONY: ci ci_level bench bench_sim latency_catches tables tables_catches early equiv equiv_catches signoff signoff_levels \
+        own_checks final_floorplan power_sources power_sources_catches reset_path
 LEVELS := gien_prs gien_prs_s6
 
 # Whole level from a clean checkout: layout to GDS, the sign-off command and the project's own scripts.
@@ -74,32 +74,65 @@ ci_level_%:
 	@$(MAKE) --no-print-directory ci_level LEVEL=$*
 
 # The broken-netlist catch needs one level only.
-ci_level: bench ci_flow equiv early $(if $(filter gien_prs,$(LEVEL)),equiv_catches)
+ci_level: latency_catches bench ci_flow equiv early $(if $(filter gien_prs,$(LEVEL)),equiv_catches)
 
-# Table images, which are committed, must match the protocol graph
+# Compare the images that the table compiler wrote into $(1) with those committed in $(2), below the title line
+define compare_tables
+for file in $(1)/*.hex; do cmp -s <(tail -n +2 $$file) <(tail -n +2 $(2)/$$(basename $$file)) || \
+    { echo "FAIL: $(2)/$$(basename $$file) differs from the protocol graph"; exit 1; }; done
+endef
+
+# Table images, which are committed, must match the protocol graph: seven deep in tb/tables, of which the
+# five-stage part reads the first five, and six deep in tb/tables_s6
 tables:
 	tclsh tests/tablegen.tcl tests/cases/protocol_graph.txt $(BUILD)/tables
-	@for file in $(BUILD)/tables/*.hex; do cmp -s <(tail -n +2 $$file) <(tail -n +2 tb/tables/$$(basename $$file)) || \
-	    { echo "FAIL: tb/tables/$$(basename $$file) differs from the protocol graph"; exit 1; }; done
+	@$(call compare_tables,$(BUILD)/tables,tb/tables)
+	tclsh tests/tablegen.tcl -stages 6 tests/cases/protocol_graph.txt $(BUILD)/tables_s6
+	@$(call compare_tables,$(BUILD)/tables_s6,tb/tables_s6)
 	@echo "PASS: the table images match the protocol graph"
 
-# A graph that overflows a table must be refused
+# A graph that overflows a table must be refused at seven and at six stages, and seven-deep images,
+# whose last stage leads on, must not pass for the six-deep ones
 tables_catches:
 	@mkdir -p $(BUILD)/tables_bad
-	@if tclsh tests/tablegen.tcl tests/cases/protocol_graph_overflow.txt $(BUILD)/tables_bad > $(BUILD)/tables_bad.log 2>&1; then \
-	    echo "FAIL: the table compiler accepted a graph that does not fit"; exit 1; fi
-	@grep -q "does not fit" $(BUILD)/tables_bad.log && echo "PASS: the table compiler refused the overflowing graph"
+	@for stages in 7 6; do \
+	    if tclsh tests/tablegen.tcl -stages $$stages tests/cases/protocol_graph_overflow.txt $(BUILD)/tables_bad \
+	        > $(BUILD)/tables_bad.log 2>&1; then \
+	        echo "FAIL: the table compiler accepted a graph that does not fit in $$stages stages"; exit 1; fi; \
+	    grep -q "does not fit" $(BUILD)/tables_bad.log || \
+	        { echo "FAIL: the table compiler failed for another reason"; cat $(BUILD)/tables_bad.log; exit 1; }; \
+	done
+	@echo "PASS: the table compiler refused the overflowing graph at seven and at six stages"
+	@tclsh tests/tablegen.tcl tests/cases/protocol_graph.txt $(BUILD)/tables_deep > $(BUILD)/tables_deep.log
+	@if ( $(call compare_tables,$(BUILD)/tables_deep,tb/tables_s6) ) > $(BUILD)/tables_deep.log; then \
+	    echo "FAIL: seven-deep images passed for the six-deep ones"; exit 1; \
+	elif grep -q "^FAIL: tb/tables_s6/stage6.hex differs" $(BUILD)/tables_deep.log; then \
+	    echo "PASS: the comparison caught the seven-deep image of stage 6"; \
+	else echo "FAIL: the comparison failed for another reason"; cat $(BUILD)/tables_deep.log; exit 1; fi
 
-# Every bench run in the four-state simulator
+# Every bench run in the four-state simulator, with the level's bench defines
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" 2>/dev/null)
+BENCH_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench'].get('defines') or []))")
 bench_sim:
 	@mkdir -p $(BUILD)/bench_sim
+	@echo "Bench runs of $(LEVEL), defines: $(or $(BENCH_DEFINES),none)"
 	@status=0; for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-z0-9_=\n' '_'); \
-	    $(call BENCH_SIM_JOB,$$args) > $(BUILD)/bench_sim/$$name.log 2>&1; \
+	    $(call BENCH_SIM_JOB,$$args,$(BENCH_DEFINES)) > $(BUILD)/bench_sim/$$name.log 2>&1; \
 	    if [ "$$(tail -1 $(BUILD)/bench_sim/$$name.log)" = "BENCH PASS" ]; then echo "PASS  $$args"; \
 	    else echo "FAIL  $$args"; status=1; fi; \
 	done; exit $$status
+
+# The workload run must fail when the bench demands 14 cycles, one off the latency of either part
+LATENCY_BAD_LOG := $(BUILD)/bench_sim/latency_bad.log
+latency_catches:
+	@mkdir -p $(BUILD)/bench_sim
+	@$(call BENCH_SIM_JOB,+test=workload +latency_expected=14,$(BENCH_DEFINES)) > $(LATENCY_BAD_LOG) 2>&1 || true
+	@if [ "$$(tail -1 $(LATENCY_BAD_LOG))" != "BENCH PASS" ] && \
+	    grep -q "^ERROR .*left after 1[35] cycles, expected 14" $(LATENCY_BAD_LOG) && \
+	    grep -q "BENCH FAIL" $(LATENCY_BAD_LOG); then \
+	    echo "PASS: the bench failed the packets whose latency differs from the one demanded"; \
+	else echo "FAIL: the bench passed a latency other than the one demanded"; tail -3 $(LATENCY_BAD_LOG); exit 1; fi
 
 # Bench, coverage and mutants, design and lock through sign-off
 bench:
