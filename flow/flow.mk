@@ -213,14 +213,17 @@ $(FLOW_DIR)/gien_prs_demand.png: $(FLOW_DIR)/route_demand.segments flow/congesti
 # Hand-off views
 # They are made from the routed files as they stand, so that asking for a view never starts a layout run.
 VIEWS_DIR := $(BUILD)/views
+HANDOFF_MODES := func shift capture mbist
+HANDOFF_CORNERS := SS FF
+HANDOFF_NAMES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 VIEW_FILES := gien_prs.gds gien_prs.lef gien_prs.spef gien_prs_SS.lib gien_prs_FF.lib gien_prs.v \
-    func.sdc shift.sdc capture.sdc mbist.sdc scan_chains.def scan_chains.rpt clock_insertion.rpt \
+    $(addsuffix .sdc,$(HANDOFF_NAMES)) scan_chains.def scan_chains.rpt clock_insertion.rpt \
     gien_prs.stil
 export VIEWS_DIR
 
-.PHONY: views lef_pins lef_pins_catches clock_insertion_catches
+.PHONY: views lef_pins lef_pins_catches clock_insertion_catches handoff_sdc handoff_sdc_catches
 
-views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) lef_pins
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) lef_pins handoff_sdc
 	@echo "Views: $(VIEW_FILES) in $(VIEWS_DIR)"
 
 $(VIEWS_DIR)/gien_prs.gds: $(FLOW_DIR)/final.odb
@@ -231,16 +234,46 @@ $(VIEWS_DIR)/gien_prs.v: $(FLOW_DIR)/final.odb
 	@mkdir -p $(dir $@)
 	cp $(FLOW_DIR)/final.v $@
 
-# Copy each mode's constraints with the files that it sources from constraints/ written in place
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc)
-	@mkdir -p $(dir $@)
-	@awk 'function copy(file,  line, status) { \
-	        while ((status = (getline line < file)) > 0) { \
-	            if (line ~ /^source constraints\//) copy(substr(line, 8)); else print line \
-	        } \
-	        if (status < 0) { print "cannot read " file > "/dev/stderr"; exit 1 } \
-	        close(file) } \
-	    BEGIN { copy(ARGV[1]) }' $< > $@
+# Each mode's constraints at each corner as plain SDC, with the reference pin that the sign-off
+# command's helper finds at that corner written in place of the helper
+$(VIEWS_DIR)/%.sdc: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/gien_prs.spef $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl \
+        flow/clock_report.tcl $(FLOW_COMMON)
+	@echo "Writing the plain $* constraints"
+	@HANDOFF_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(PNR_RUN) flow/handoff_sdc.tcl > $(FLOW_DIR)/handoff_sdc_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/handoff_sdc_$*.log; exit 1; }
+	@grep -h "^Handoff: .* from " $(FLOW_DIR)/handoff_sdc_$*.log
+
+# Read each plain file back without the helper, in a session of its own, beside the signed-off constraints
+$(FLOW_DIR)/handoff_%.rpt: $(VIEWS_DIR)/%.sdc $(wildcard constraints/*.sdc) flow/handoff_check.tcl $(FLOW_COMMON)
+	@echo "Comparing the plain $* constraints with the signed-off ones"
+	@HANDOFF_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(PNR_RUN) flow/handoff_check.tcl > $(FLOW_DIR)/handoff_check_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/handoff_check_$*.log; exit 1; }
+
+# Every port's worst setup and hold slack must agree within 0.1 ps, and its budgets must be the same
+HANDOFF_REPORT := $(FLOW_DIR)/handoff_sdc.rpt
+handoff_sdc: $(addprefix $(FLOW_DIR)/handoff_,$(addsuffix .rpt,$(HANDOFF_NAMES)))
+	@{ echo "Plain hand-off constraints against the signed-off ones on $(FLOW_DIR)/final.odb, level $(LEVEL)"; \
+	    echo "Each mode and corner in a session of its own; largest difference of a port's worst slack, in ps"; \
+	    echo; printf "%-8s %-6s %5s %10s  %-30s %s\n" Mode Corner Ports Largest Where Result; \
+	    for part in $^; do head -1 $$part; done; echo; \
+	    for part in $^; do tail -n +2 $$part; done; } > $(HANDOFF_REPORT)
+	@sed -n '4,$$p' $(HANDOFF_REPORT)
+	@if grep -q FAIL $(HANDOFF_REPORT); then echo "FAIL: the plain constraints differ from the signed-off ones"; exit 1; fi
+	@echo "PASS: the plain constraints time every port as the signed-off ones do"
+
+# A plain file with the core_clk reference pin moved to a macro and one output budget dropped must fail on both
+HANDOFF_BAD := $(BUILD)/tests/handoff_bad
+handoff_sdc_catches: $(VIEWS_DIR)/func_SS.sdc
+	@mkdir -p $(HANDOFF_BAD)
+	@sed -e '/-clock core_clk -reference_pin/s/get_pins {[^}]*}/get_pins {g_stage[0].u_stage.u_table.u_sram_wide.u_ram\/clk}/' \
+	    -e '/set_output_delay .* -min 0 \[get_ports tap_tdo\]/d' $< > $(HANDOFF_BAD)/func_SS.sdc
+	@HANDOFF_MODE=func VIEW_CORNER=SS HANDOFF_SDC=$(HANDOFF_BAD)/func_SS.sdc HANDOFF_REPORT=$(HANDOFF_BAD)/func_SS.rpt \
+	    $(PNR_RUN) flow/handoff_check.tcl > $(HANDOFF_BAD)/run.log 2>&1 || { tail -30 $(HANDOFF_BAD)/run.log; exit 1; }
+	@if grep -q "^func SS FAIL  in_.* setup slack .* ps apart" $(HANDOFF_BAD)/func_SS.rpt && \
+	    grep -q "^func SS FAIL  tap_tdo .* budgets differ: signed-off {tap_tck fall max, tap_tck fall min}, plain {tap_tck fall max}" $(HANDOFF_BAD)/func_SS.rpt && \
+	    grep -q "^func .* FAIL$$" $(HANDOFF_BAD)/func_SS.rpt; then \
+	    echo "PASS: the comparison caught the moved reference pin and the dropped budget"; \
+	else echo "FAIL: the comparison missed a fault"; head -5 $(HANDOFF_BAD)/func_SS.rpt; exit 1; fi
 
 $(VIEWS_DIR)/gien_prs.lef $(VIEWS_DIR)/gien_prs.spef &: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(dir $@)
@@ -248,15 +281,15 @@ $(VIEWS_DIR)/gien_prs.lef $(VIEWS_DIR)/gien_prs.spef &: $(FLOW_DIR)/final.odb fl
 	@$(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/views.log 2>&1 || { tail -30 $(FLOW_DIR)/views.log; exit 1; }
 	@grep -h "^Bumps: " $(FLOW_DIR)/views.log
 
-# The timing models leave out the board's driving cell, which write_timing_model would add to every arc.
-$(FLOW_DIR)/views_timing.sdc: $(VIEWS_DIR)/func.sdc
-	grep -v "^set_driving_cell" $< > $@
-
-# Write each corner's model in a session of its own
-$(VIEWS_DIR)/gien_prs_%.lib: $(VIEWS_DIR)/gien_prs.spef $(FLOW_DIR)/views_timing.sdc flow/views_timing.tcl $(FLOW_COMMON)
+# Write each corner's model in a session of its own, from that corner's plain functional constraints
+# The models leave out the board's driving cell, which write_timing_model would add to every arc. The
+# session reads views_timing.sdc, which each corner writes afresh, so the FF model waits for the SS one.
+$(VIEWS_DIR)/gien_prs_%.lib: $(VIEWS_DIR)/gien_prs.spef $(VIEWS_DIR)/func_%.sdc flow/views_timing.tcl $(FLOW_COMMON)
 	@echo "Writing the $* timing model"
+	@grep -v "^set_driving_cell" $(VIEWS_DIR)/func_$*.sdc > $(FLOW_DIR)/views_timing.sdc
 	@VIEW_CORNER=$* $(PNR_RUN) flow/views_timing.tcl > $(FLOW_DIR)/views_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/views_$*.log; exit 1; }
 	@grep -h "^Timing: " $(FLOW_DIR)/views_$*.log
+$(VIEWS_DIR)/gien_prs_FF.lib: | $(VIEWS_DIR)/gien_prs_SS.lib
 
 $(VIEWS_DIR)/scan_chains.def $(VIEWS_DIR)/scan_chains.rpt &: $(FLOW_DIR)/final.odb
 	@mkdir -p $(dir $@)
@@ -287,9 +320,9 @@ lef_pins_catches:
 	else echo "FAIL: the pin check missed a fault"; grep "^\(PASS\|FAIL\|LEF\)" $(BUILD)/tests/lef_pins_bad.log; exit 1; fi
 
 # Clock insertion delay and skew at each corner, in a session of its own
-$(FLOW_DIR)/clock_insertion_%.rpt: $(VIEWS_DIR)/gien_prs.spef $(VIEWS_DIR)/func.sdc flow/clock_insertion.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/clock_insertion_%.rpt: $(VIEWS_DIR)/gien_prs.spef $(VIEWS_DIR)/func_%.sdc flow/clock_insertion.tcl $(FLOW_COMMON)
 	@echo "Measuring the clock insertion delay at $*"
-	@VIEW_CORNER=$* $(PNR_RUN) flow/clock_insertion.tcl > $(FLOW_DIR)/clock_insertion_$*.log 2>&1 || \
+	@VIEW_CORNER=$* CLOCK_SDC=$(VIEWS_DIR)/func_$*.sdc $(PNR_RUN) flow/clock_insertion.tcl > $(FLOW_DIR)/clock_insertion_$*.log 2>&1 || \
 	    { tail -30 $(FLOW_DIR)/clock_insertion_$*.log; exit 1; }
 	@grep -h "^Clock: " $(FLOW_DIR)/clock_insertion_$*.log
 
