@@ -221,7 +221,7 @@ VIEW_FILES := gien_prs.gds gien_prs.lef gien_prs.spef gien_prs_SS.lib gien_prs_F
     gien_prs.stil
 export VIEWS_DIR
 
-.PHONY: views lef_pins lef_pins_catches clock_insertion_catches handoff_sdc handoff_sdc_catches
+.PHONY: views lef_pins lef_pins_catches clock_insertion_catches handoff_sdc handoff_sdc_catches routed_lower_picture
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) lef_pins handoff_sdc
 	@echo "Views: $(VIEW_FILES) in $(VIEWS_DIR)"
@@ -302,6 +302,14 @@ STIL_SOURCES := scripts/write_stil.py scripts/stil.py rtl/prs_pkg.sv rtl/prs_tap
 $(VIEWS_DIR)/gien_prs.stil: $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.tsv $(STIL_SOURCES)
 	@mkdir -p $(dir $@)
 	python3 scripts/write_stil.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.tsv --out $@
+
+# Routed picture below the supply mesh, small enough to commit
+routed_lower_picture: $(FLOW_DIR)/gien_prs_routed_lower.png
+
+$(FLOW_DIR)/gien_prs_routed_lower.png: $(FLOW_DIR)/final.odb flow/routed_lower_picture.tcl
+	@echo "Drawing the routed layout below M8"
+	@$(PICTURE_RUN) flow/routed_lower_picture.tcl > $(FLOW_DIR)/routed_lower_picture.log 2>&1 || \
+	    { tail -30 $(FLOW_DIR)/routed_lower_picture.log; exit 1; }
 
 # Every bump must have a supply pin of its own net in the abstract, clear of obstructions, and no supply pin may lie elsewhere
 lef_pins: $(VIEWS_DIR)/gien_prs.lef
