@@ -77,16 +77,17 @@ pins (``make lef_pins``).
      - One file serves SS and FF. Extracted from the final layout of
        ``033381a``.
    * - Constraints
-     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``
-     - One file per mode, with the files that it sources written in place:
-       clocks, uncertainty, on-chip variation, the board's drive and load, the
-       port budgets, the reset bounds and the crossing bounds.
-     - The chip's clock latency. The port budgets count from the block's mean
-       clock arrival by calling ``at_mean_arrival``, which the sign-off
-       command's ``sdc.tcl`` defines, so your timing run must source that file
-       too.
-     - The same files serve SS and FF. Taken from ``constraints/`` as signed
-       off.
+     - ``func_SS.sdc``, ``func_FF.sdc``, and the same two for ``shift``,
+       ``capture`` and ``mbist``
+     - One plain SDC file per mode and corner, with the files that it sources
+       written in place: clocks, uncertainty, on-chip variation, the board's
+       drive and load, the port budgets, the reset bounds and the crossing
+       bounds. Each port budget counts from a named register clock pin (see
+       `Constraints`_).
+     - The chip's clock latency. No file sources a script or calls a
+       procedure, so any SDC reader takes them.
+     - SS and FF, one file each. Written from ``constraints/`` on the final
+       layout of ``033381a`` with its extracted parasitics.
    * - Scan chains
      - ``scan_chains.def``, ``scan_chains.rpt``
      - The 16 chains in DEF SCANCHAINS form, with each chain's length,
@@ -110,6 +111,61 @@ pins (``make lef_pins``).
      - The chip's tree, crosstalk, and the driver at the port, whose slew is
        that of the board's driving cell in the functional constraints.
      - SS and FF, one session each. Final layout of ``033381a``.
+
+Constraints
+-----------
+
+The block's port budgets count from the mean clock arrival at its registers,
+so they follow the block's own clock tree. The signed-off constraints find that
+point while they are read, with the sign-off command's Tcl helper. In the
+hand-off files it is written out instead: every ``set_input_delay`` and
+``set_output_delay`` names its clock and a ``-reference_pin``, the clock pin of
+the register whose arrival lies nearest the mean at that corner. The file's
+first line names the layout, with the start of its SHA-256 sum, and the
+parasitics that the pin was found on.
+
+That register is a different one at SS than at FF. Use each corner's file at
+its own corner, because the reference pin also sets how much of the clock path
+the timer counts as common to the port's register. On the release layout, one
+register for both corners (the one nearest the mean at SS and FF together) moved
+the worst slack of some output ports by up to 33 ps at SS and 15 ps at FF.
+
+``make views`` reads each plain file back in a timing session without the
+helper, one session per mode and corner, beside the signed-off constraints of
+that mode. It fails if a port's worst setup or hold slack differs by more than
+0.1 ps, or if a port has a budget in one file and not in the other, and writes
+``build/flow/handoff_sdc.rpt``. On the release layout every port agreed exactly
+(``make views`` on the final layout of ``033381a``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Ports with a budget
+     - Largest difference (ps)
+   * - func
+     - SS and FF
+     - 980
+     - 0.000
+   * - shift
+     - SS and FF
+     - 1,014
+     - 0.000
+   * - capture
+     - SS and FF
+     - 980
+     - 0.000
+   * - mbist
+     - SS and FF
+     - 980
+     - 0.000
+
+``make handoff_sdc_catches`` shows the comparison failing on a functional file
+at SS with the ``core_clk`` reference pin moved to a macro's clock pin and the
+hold budget of ``tap_tdo`` removed. The timing models are written from the
+functional file of their corner, and are the same as those written with the
+helper.
 
 Placement
 ---------
