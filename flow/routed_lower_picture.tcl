@@ -20,4 +20,7 @@ foreach layer {M8 V8 M9} {
 foreach net {Power Ground} {
     lappend options -display_option [list "Nets/$net" false]
 }
-save_image {*}$options -resolution 0.25 $build/gien_prs_routed_lower.png
+# Scale the die to 1100 pixels across, which keeps the file under 1 MB
+set block [ord::get_db_block]
+set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
+save_image {*}$options -resolution [expr {$width / 1100.0}] $build/gien_prs_routed_lower.png
