@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it with the kit's Liberty and LEF figures. A second
-review of the plan followed and added cases S1 to S6. Each row gives the failing
+review of the plan followed and added cases S1 to S6, and the plan of the six-stage
+derivative added cases D1 to D5. Each row gives the failing
 case, its severity, the fix that the specification now carries, and the bench run
 or run record that covers it. Bench runs are named by their ``+test=`` value.
 
@@ -131,6 +132,52 @@ or run record that covers it. Bench runs are named by their ``+test=`` value.
      - moderate
      - The pacing rule allows one command outstanding on the whole ring.
      - specification; ``ring_load``
+   * - D1
+     - The interface guide promised the vector at edge *n* + 15 for the five-stage
+       part, whose bench and specification give 13, and nothing measured held the
+       six-stage part to its bound of 15, which it meets with no cycle to spare.
+     - serious
+     - The bench measures every packet's latency, fails on any packet that differs
+       from its part's figure and prints the largest as ``FIGURE latency_cycles``.
+       Both parts' limits bound the figure at 15, and the interface guide gives the
+       latency of each part.
+     - every bench run of both parts; ``make latency_catches``; the ``goals``
+       check of each part's sign-off run
+   * - D2
+     - The outline's area stood only in the project's own files, and the
+       five-stage rows and sites could be reused for six stages at about 57%
+       utilization and still pass the aspect goal.
+     - serious
+     - The locked limits hold the six-stage die to the band that the outline
+       method gives, each part's flow settings carry its own rows and sites, and
+       the six-stage sign-off configuration holds the exact frozen area.
+     - ``goals`` check of the six-stage sign-off run; the specification's
+       "Outline" section
+   * - D3
+     - The 256 x 128 macros' adder of 1.64 mW (5 mW against the 3.36 mW that
+       their Liberty gives) stood only in the project's configuration. Without it
+       the six-stage drop would read about 0.3 points low.
+     - moderate
+     - The adder is in both locked limits files and out of the project's
+       configurations.
+     - ``lock`` and ``ir`` checks of both parts' sign-off runs
+   * - D4
+     - The capture-mode path from ``core_rst_n`` into the memory BIST controller
+       had the five-stage part's thinnest margin (+9.1 ps at SS), and it lengthens
+       with the six-stage part's taller die by about 14 um.
+     - moderate
+     - The specification budgets the path for the six-stage part before its
+       layout, and ``make reset_path`` reports it on every layout that goes to
+       sign-off.
+     - the specification's "Reset path in capture mode" section; the six-stage
+       sign-off run's record
+   * - D5
+     - One congestion run can't be told apart from the placer's seed noise, which
+       moved single runs by a third in the five-stage study.
+     - moderate
+     - The bar is stated before the runs, and the M6 trial is judged on three
+       seeds against a six-stage baseline of three seeds measured the same way.
+     - the six-stage global route congestion record
 
 The first synthesis set the stage count to five (see the run records). The
 findings above were worked at six stages; each holds, with its fix, at any count

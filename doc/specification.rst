@@ -451,6 +451,53 @@ the macro inputs (50 ps plus 10%) is then met by skew rather than by buffers, an
 cycle A gains the same time from cycle B. Registers at the ports stay within
 30 ps of the mean clock arrival.
 
+Reset path in capture mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``scan_mode`` at 1 a low ``core_rst_n`` resets the core domain at once,
+past the reset synchronizer, and the constraints bound the pin by one core period
+instead of timing it to a clock. Its longest branch ends in the memory BIST
+controller, whose next-state logic takes the reset through five or six more
+gates. In the five-stage part this was the thinnest path of sign-off run 007,
++9.1 ps at SS in the capture mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Five-stage, run 007 (ps)
+     - Six-stage budget (ps)
+   * - Pin buffer and repeater to the bypass gate, 57 um
+     - 224
+     - 234, the pin 7 um farther from the die's middle
+   * - Bypass gate and reset repeaters to the controller, about 110 um with
+       detours
+     - 289
+     - 299, the same detours 7 um longer
+   * - Controller logic to the ``element`` register
+     - 281
+     - 281
+   * - Setup
+     - 30
+     - 30
+   * - Slack against 833.3 ps
+     - +9.1
+     - -11, if placed alike
+
+The six-stage die is 14 um taller, so a like placement would miss. The budget
+therefore relies on the placement of the controller rather than on the pin, which
+stays at the middle of the south edge beside ``core_clk``. The path must keep at
+least 10 ps at SS in sign-off. ``make reset_path`` reports it after every layout
+(the flow's timer at SS on the extracted wires, which read the five-stage path
+13.5 ps lower than sign-off did). Where it falls short, the controller's
+registers are fenced beside the reset synchronizer, which removes the detours of
+about 70 um, roughly 50 ps.
+
+On the six-stage part's first routed layout the path is +270.4 ps in the flow's
+timer. Its synthesis maps the controller's reset logic into faster gates (the
+whole path is 543 ps), and the path covers 179 um between its cells, against
+214 um in the five-stage part, so no fence was needed.
+
 Outline
 ~~~~~~~
 
