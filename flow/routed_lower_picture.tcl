@@ -24,3 +24,6 @@ foreach net {Power Ground} {
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
 save_image {*}$options -resolution [expr {$width / 1100.0}] $build/gien_prs_routed_lower.png
+
+# Draw a small copy for the README, 640 pixels across
+save_image {*}$options -resolution [expr {$width / 640.0}] $build/gien_prs_routed_small.png

@@ -9,7 +9,7 @@ daisy-chained configuration ring. Memory BIST (March C-) runs through an IEEE
 1149.1 TAP, and every flop but the TAP's is on one of 16 scan chains. It is built
 on ASAP7 as one flat block with ten SRAM macros.
 
-<img src="runs/images/gien_prs_routed.png" alt="Routed layout" width="640">
+<img src="runs/images/gien_prs_small.png" alt="Routed five-stage layout below the supply mesh" width="640">
 
 **Release 1.0, signed off**, commit `5572465` (tag `v1.0`): a clean clone of
 that commit rebuilt the block and ended its `signoff run --release` in SIGNOFF
