@@ -13,8 +13,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: ci ci_level bench bench_sim latency_catches tables tables_catches early equiv equiv_catches signoff signoff_levels \
-        own_checks final_floorplan power_sources power_sources_catches reset_path
+.PHONY: ci ci_level bench bench_sim latency_catches overrun_catches tables tables_catches early equiv equiv_catches \
+        signoff signoff_levels own_checks final_floorplan power_sources power_sources_catches reset_path
 LEVELS := gien_prs gien_prs_s6
 
 # Whole level from a clean checkout: layout to GDS, the sign-off command and the project's own scripts.
@@ -74,7 +74,7 @@ ci_level_%:
 	@$(MAKE) --no-print-directory ci_level LEVEL=$*
 
 # The broken-netlist catch needs one level only.
-ci_level: latency_catches bench ci_flow equiv early $(if $(filter gien_prs,$(LEVEL)),equiv_catches)
+ci_level: latency_catches overrun_catches bench ci_flow equiv early $(if $(filter gien_prs,$(LEVEL)),equiv_catches)
 
 # Compare the images that the table compiler wrote into $(1) with those committed in $(2), below the title line
 define compare_tables
@@ -133,6 +133,30 @@ latency_catches:
 	    grep -q "BENCH FAIL" $(LATENCY_BAD_LOG); then \
 	    echo "PASS: the bench failed the packets whose latency differs from the one demanded"; \
 	else echo "FAIL: the bench passed a latency other than the one demanded"; tail -3 $(LATENCY_BAD_LOG); exit 1; fi
+
+# Run the bench on a copy of the RTL with one file edited: $(call BENCH_COPY_RUN,FOLDER,FILE,SED_EDIT,PLUSARGS).
+# The copy links every other file of rtl/ and tb/, and the target fails at once if the edit changed nothing.
+define BENCH_COPY_RUN
+rm -rf $(1) && mkdir -p $(1)/rtl && ln -s $(CURDIR)/tb $(1)/tb && \
+for file in rtl/*.sv; do [ $$file = $(2) ] || ln -s $(CURDIR)/$$file $(1)/$$file; done && \
+sed '$(3)' $(2) > $(1)/$(2) && \
+if cmp -s $(2) $(1)/$(2); then echo "FAIL: the edit of $(2) found no line to change"; exit 1; fi && \
+(cd $(1) && $(call BENCH_SIM_JOB,$(4),$(BENCH_DEFINES))) > $(1)/run.log 2>&1 || true
+endef
+
+# The ring load run must fail when the last ring node passes on the data words of a message that met its
+# response, where only the header is dropped
+LAST_NODE := $(if $(filter PRS_STAGES=6,$(RTL_DEFINES)),6,5)
+OVERRUN_BAD_DIR := $(BUILD)/bench_sim/overrun_bad
+OVERRUN_EDIT := s/frame_pass <= ~in_mine \& ~sending;/frame_pass <= ~in_mine \& (~sending | NODE == NUM_STAGES);/
+overrun_catches:
+	@$(call BENCH_COPY_RUN,$(OVERRUN_BAD_DIR),rtl/prs_ring_node.sv,$(OVERRUN_EDIT),+test=ring_load)
+	@if [ "$$(tail -1 $(OVERRUN_BAD_DIR)/run.log)" != "BENCH PASS" ] && \
+	    grep -q "^ERROR .*is part of a message that met the response to the write of node $(LAST_NODE)$$" \
+	        $(OVERRUN_BAD_DIR)/run.log && grep -q "BENCH FAIL" $(OVERRUN_BAD_DIR)/run.log; then \
+	    echo "PASS: the bench caught the data words of a dropped message on ring_out"; \
+	else echo "FAIL: the bench passed a node that forwards part of a dropped message"; \
+	    tail -3 $(OVERRUN_BAD_DIR)/run.log; exit 1; fi
 
 # Bench, coverage and mutants, design and lock through sign-off
 bench:
