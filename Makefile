@@ -13,8 +13,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: ci ci_level bench bench_sim latency_catches overrun_catches tables tables_catches early equiv equiv_catches \
-        signoff signoff_levels own_checks final_floorplan power_sources power_sources_catches reset_path
+.PHONY: ci ci_level bench bench_sim latency_catches overrun_catches fail_bits_catches tables tables_catches early equiv \
+        equiv_catches signoff signoff_levels own_checks final_floorplan power_sources power_sources_catches reset_path
 LEVELS := gien_prs gien_prs_s6
 
 # Whole level from a clean checkout: layout to GDS, the sign-off command and the project's own scripts.
@@ -74,7 +74,7 @@ ci_level_%:
 	@$(MAKE) --no-print-directory ci_level LEVEL=$*
 
 # The broken-netlist catch needs one level only.
-ci_level: latency_catches overrun_catches bench ci_flow equiv early $(if $(filter gien_prs,$(LEVEL)),equiv_catches)
+ci_level: latency_catches overrun_catches fail_bits_catches bench ci_flow equiv early $(if $(filter gien_prs,$(LEVEL)),equiv_catches)
 
 # Compare the images that the table compiler wrote into $(1) with those committed in $(2), below the title line
 define compare_tables
@@ -157,6 +157,22 @@ overrun_catches:
 	    echo "PASS: the bench caught the data words of a dropped message on ring_out"; \
 	else echo "FAIL: the bench passed a node that forwards part of a dropped message"; \
 	    tail -3 $(OVERRUN_BAD_DIR)/run.log; exit 1; fi
+
+# The level's BIST fault run must fail when each collar swaps its two fail bits
+comma := ,
+FAULT_RUN := $(subst $(comma), ,$(filter +test=bist_fault$(comma)%,$(BENCH_RUNS)))
+FAULT_BAD_DIR := $(BUILD)/bench_sim/fail_bits_bad
+FAULT_SWAP_EDIT := s/{narrow_mismatch, wide_mismatch}/{wide_mismatch, narrow_mismatch}/
+fail_bits_catches:
+	@[ -n "$(FAULT_RUN)" ] || { echo "FAIL: $(DESIGN_JSON) has no bist_fault run"; exit 1; }
+	@$(call BENCH_COPY_RUN,$(FAULT_BAD_DIR),rtl/prs_bist_collar.sv,$(FAULT_SWAP_EDIT),$(FAULT_RUN))
+	@if [ "$$(tail -1 $(FAULT_BAD_DIR)/run.log)" != "BENCH PASS" ] && \
+	    grep -q "^ERROR .*MBIST_STATUS bit .* is 0 after memory BIST with one faulty macro, expected 1" \
+	        $(FAULT_BAD_DIR)/run.log && \
+	    grep -q "^ERROR .*MBIST_STATUS bit .* is 1 after memory BIST with one faulty macro, expected 0" \
+	        $(FAULT_BAD_DIR)/run.log && grep -q "BENCH FAIL" $(FAULT_BAD_DIR)/run.log; then \
+	    echo "PASS: the bench caught the swapped fail bits ($(FAULT_RUN))"; \
+	else echo "FAIL: the bench passed swapped fail bits"; tail -3 $(FAULT_BAD_DIR)/run.log; exit 1; fi
 
 # Bench, coverage and mutants, design and lock through sign-off
 bench:

@@ -28,7 +28,8 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "gien_prs_tb", "files": ["tb/prs_model.sv", "tb/gien_prs_tb.sv"], "inc": [], "data": ["tb/tables"], "seconds": 10, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=mix", "+test=errors", "+test=ring_load", "+test=core_reset", "+test=ring_reset",
-                         "+test=tap_reset", "+test=tap_powerup", "+test=tap_powerup +tap_untouched +seed=2", "+test=bist", "+test=update"]},
+                         "+test=tap_reset", "+test=tap_powerup", "+test=tap_powerup +tap_untouched +seed=2", "+test=bist",
+                         "+test=bist_fault +fault_stage=4 +fault_macro=64", "+test=update"]},
   "spec": "doc/specification.rst",
   "model": "tb/prs_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64"],

@@ -71,6 +71,7 @@
       "+test=tap_powerup",
       "+test=tap_powerup +tap_untouched +seed=2",
       "+test=bist",
+      "+test=bist_fault +fault_stage=6 +fault_macro=128",
       "+test=update"
     ],
     "defines": [
