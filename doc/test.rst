@@ -625,6 +625,14 @@ placed netlist ``build/s6/flow/7_detail_place.v`` of that layout, the STIL file,
 report, the scan shift, the reset test, the netlist BIST, the STIL pattern and the same
 catches also passed.
 
+The bench's ``bist_fault`` run makes one chosen macro read one wrong bit (the project's
+SRAM models take ``+fault_stage`` and ``+fault_macro``) and checks that exactly that
+macro's fail bit is set: stage 4's 256 x 64 macro (bit 10) in the five-stage part and
+stage 6's 256 x 128 macro (bit 13) in the six-stage part. The sign-off command's
+gate-level runs repeat it on the synthesized and final netlists. ``make
+fail_bits_catches`` swaps each collar's two fail bits in a copy of the RTL, and the run
+fails there on both parts. A swap between two fail bits other than the chosen one is
+not caught.
+
 Not run: ``test_setup``, ``load_unload`` with pattern data, the capture procedures and
-``scan_exit`` in any simulation, a memory BIST run with a failing macro on a netlist,
-pattern generation, and any tester.
+``scan_exit`` in any simulation, pattern generation, and any tester.
