@@ -417,6 +417,130 @@ ring must keep to these rules:
 * Expect a command for a node other than 0 to 5, or with an ``op`` other than
   write or read, to come back on ``ring_out``, six ring cycles after it entered.
 
+Six-stage part
+--------------
+
+The six-stage part ``gien_prs_s6`` is built from the same RTL with
+``PRS_STAGES=6``. Everything above holds for it, with the differences below. Its
+views come from ``make views LEVEL=gien_prs_s6`` into ``build/s6/views/``, from the
+final layout of its recorded sign-off run (see the run records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Five-stage part
+     - Six-stage part
+   * - Outline
+     - 283.50 x 141.75 um
+     - 311.58 x 155.79 um
+   * - Macros
+     - ten, five columns
+     - twelve, six columns
+   * - Signal pins
+     - 1,017
+     - 1,089, with ``out_vector`` of 432 bits
+   * - Latency
+     - 13 cycles
+     - 15 cycles
+   * - Ring nodes
+     - 0 to 5
+     - 0 to 6, a command for another node returns after seven ring cycles
+   * - IDCODE
+     - ``16A5_0001``
+     - ``16A6_0001``
+   * - Bumps
+     - five columns and two rows, five of each net
+     - six columns and three rows, nine of each net
+
+The bumps of the six-stage part stand on the same 50 um grid, centered on its die,
+VDD at the south-west corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (y, um)
+     - Bump centers (x, um) and nets, west to east
+   * - 127.895
+     - 30.790 VDD, 80.790 VSS, 130.790 VDD, 180.790 VSS, 230.790 VDD, 280.790 VSS
+   * - 77.895
+     - 30.790 VSS, 80.790 VDD, 130.790 VSS, 180.790 VDD, 230.790 VSS, 280.790 VDD
+   * - 27.895
+     - 30.790 VDD, 80.790 VSS, 130.790 VDD, 180.790 VSS, 230.790 VDD, 280.790 VSS
+
+Each pad covers 13 or 14 M9 straps of its net, 249 pin shapes in all, which
+``make lef_pins LEVEL=gien_prs_s6`` checks as for the five-stage part.
+
+The clock insertion delay of the six-stage part's final layout (``make views
+LEVEL=gien_prs_s6``, ``build/s6/views/clock_insertion.rpt``) runs about 45 ps
+longer on ``core_clk`` and 85 ps longer on ``ring_clk`` than the five-stage
+part's, since its trees are wider:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 18 8 10 18 8
+
+   * - Clock
+     - Sinks
+     - SS mean (ps)
+     - SS minimum to maximum (ps)
+     - SS skew (ps)
+     - FF mean (ps)
+     - FF minimum to maximum (ps)
+     - FF skew (ps)
+   * - ``core_clk``
+     - 12,830 flops
+     - 323.6
+     - 313.5 to 334.3
+     - 20.9
+     - 174.3
+     - 163.9 to 182.6
+     - 18.8
+   * - ``core_clk``
+     - 12 macros
+     - 262.0
+     - 257.8 to 266.8
+     - 9.0
+     - 141.9
+     - 137.2 to 150.8
+     - 13.6
+   * - ``core_clk``
+     - 28 lockup latches
+     - 314.8
+     - 304.8 to 323.3
+     - 18.5
+     - 170.7
+     - 163.7 to 177.4
+     - 13.7
+   * - ``ring_clk``
+     - 1,650 flops
+     - 321.6
+     - 317.5 to 325.3
+     - 7.8
+     - 180.2
+     - 175.0 to 183.6
+     - 8.6
+   * - ``ring_clk``
+     - 31 lockup latches
+     - 314.3
+     - 311.3 to 317.1
+     - 5.8
+     - 175.8
+     - 171.2 to 179.1
+     - 7.9
+   * - ``tap_tck``
+     - 50 flops
+     - 128.9
+     - 120.2 to 130.3
+     - 10.1
+     - 67.0
+     - 62.1 to 67.9
+     - 5.8
+
+Over all its sinks ``core_clk`` has a skew of 76.5 ps at SS and 45.4 ps at FF.
+Memory BIST runs March C- on all twelve macros through the TAP in the same 2.2 us,
+and MBIST_STATUS has twelve fail bits (see :doc:`interface`).
+
 Test
 ----
 
