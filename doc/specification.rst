@@ -638,3 +638,48 @@ cell, under a bump, shows the lower layers' share where the mesh adds almost
 nothing, and the worst lies east of the last macro column, on the corner farthest
 from the bumps as the mesh model predicts. On the final layout (run 007) VDD drops
 9.7 mV (1.55%) and VSS 9.8 mV (1.56%), which leaves 5.3 mV of margin on each rail.
+
+The six-stage part has the same grid on its own outline. Its twelve macros count
+48 mW at the same 5 mW and 3 mW, and the workload draws 94.9 mW at SS (sign-off
+of the six-stage part, see the run records), so 151 mA flow through each rail.
+Its die holds eighteen bump sites, six columns of three rows, nine of each net,
+so each bump carries about 17 mA and no cell lies more than about 60 um from a
+bump of its net. The mesh model gives less spreading drop than on the five-stage
+die, and the lower layers carry the same current per area, since the power
+density is almost the same (1.95 against 2.0 uW per um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget (mV)
+     - Basis
+   * - Bump spreading in M9 and M8, with M7 in parallel
+     - 4.8
+     - mesh model at 94.9 mW on 311.58 x 155.79 um, worst at the die's north
+       corners
+   * - M8 to M7 vias and M7 straps
+     - 0.1
+     - as for the five-stage part
+   * - M7 to M6 vias and M6 straps
+     - 0.6
+     - as for the five-stage part
+   * - M6 to M5 vias and M5 straps
+     - 1.5
+     - as for the five-stage part
+   * - M5 to M2 via stacks and the rails
+     - 1.0
+     - as for the five-stage part
+   * - Sum at the worst cell
+     - 8.0 (1.3%)
+     - against 15.1 mV
+   * - Macro feed
+     - 2.0
+     - 8 mA a 256 x 128 macro, local
+
+Measured by the sign-off IR check of the six-stage part, VDD drops 8.4 mV (1.33%)
+and VSS 7.6 mV (1.21%) at worst, both at registers of stage 5 beside its macro
+column at about (251, 35) um, not at the die's corners. The measured worst
+exceeds the budget's sum on VDD by 0.4 mV, since the hand estimates of the lower
+layers take an even load, and the registers there sit among the densest logic of
+the die. Both rails keep more than 6.7 mV of margin.

@@ -89,3 +89,21 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - 0 at the end of global route
      - drc 3 of 3 items pass
      - 8,841.9; record check 20 of 20 figures equal
+   * - :doc:`009-s6-congestion`
+     - ``300140d``, six-stage, three seeds each
+     - global route and demand map
+     - +23.8 to +30.0 (baseline), +23.4 to +29.2 (trial), at global route
+     - 0
+     - +8.6 to +9.4 (baseline), +8.2 to +9.1 (trial), at global route
+     - 0 at the end; first pass 10,703 to 11,950 (baseline), 6,746 to 8,325 (trial, not kept)
+     - not run
+     - not measured
+   * - :doc:`010-s6-signoff`
+     - ``c19179c``, six-stage
+     - whole sign-off run, all checks pass but the record (no row yet)
+     - +30.1 (estimate)
+     - 0
+     - +8.8 (FF, estimate)
+     - 0 at the end of global route (11,950 tracks at the first pass)
+     - drc 3 of 3 items pass
+     - 10,665; IR drop 1.33% and 1.21% (estimate)
