@@ -107,3 +107,12 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - 0 at the end of global route (11,950 tracks at the first pass)
      - drc 3 of 3 items pass
      - 10,665; IR drop 1.33% and 1.21% (estimate)
+   * - :doc:`011-five-stage-rerecord`
+     - ``58345d4``
+     - whole sign-off run with ``--record``, SIGNOFF PASS
+     - +9.1 (estimate), as in record 007
+     - 0
+     - +8.8 (FF, estimate)
+     - 0 at the end of global route (layout unchanged)
+     - drc 3 of 3 items pass
+     - 8,841.9; routed DEF byte-identical to release 1.0

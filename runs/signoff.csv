@@ -1,5 +1,6 @@
 name,figure,value
 gien_prs,bench_calendar_slots_per_idle,125.7
+gien_prs,bench_latency_cycles,13
 gien_prs,bench_packets_per_cycle,1
 gien_prs,bench_sustained_from_ns,2977.8
 gien_prs,bench_sustained_to_ns,5479.8
@@ -12,7 +13,7 @@ gien_prs,exceptions,24
 gien_prs,hold_slack_ns,0.008835
 gien_prs,max_delays_ns,34.8333
 gien_prs,period_ns,0.8333
-gien_prs,power_mw,80.6987
+gien_prs,power_mw,80.7437
 gien_prs,setup_slack_ns,0.009117
 gien_prs,synth_cells,47926
 gien_prs,timed_endpoints,100842
