@@ -1,5 +1,90 @@
-Gien-PRS release 1.0
-====================
+Gien-PRS releases
+=================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the six-stage derivative ``gien_prs_s6`` beside the five-stage
+part of release 1.0, which it keeps unchanged. The six-stage part was signed off
+by the whole sign-off run of record 010 at commit ``fac473e`` (SIGNOFF PASS, 28
+checks, nothing pending), and the five-stage part again by that of record 011 at
+commit ``58345d4``, with a routed DEF byte-identical to release 1.0's. The release
+runs of both parts are described in record 012.
+
+What changed
+~~~~~~~~~~~~
+
+* The six-stage derivative ``gien_prs_s6`` (twelve macros, a 432-bit vector,
+  15 cycles) is built from the same RTL with ``PRS_STAGES=6``, with its own
+  design file, sign-off configuration and locked limits, outline (311.58 x
+  155.79 um), six-depth table images, layout, views and STIL file. ``make ...
+  LEVEL=gien_prs_s6`` builds it in ``build/s6/``.
+* The IDCODE part number carries the stage count: ``16A5_0001`` for the
+  five-stage part, as before, and ``16A6_0001`` for the derivative.
+* The bench measures every packet's latency, fails on any other than the part's
+  figure, and prints it for the locked latency goal of 15 cycles. It fails one
+  chosen macro in memory BIST and checks its fail bit alone, and checks that a
+  message meeting a node's response is dropped whole.
+* The hand-off constraints are plain SDC, one file per mode and corner, with the
+  reference pins resolved on the final layout and checked port by port against
+  the signed-off constraints.
+* The locked limits of both parts hold the 256 x 128 macros' power adder and the
+  latency goal.
+* The five-stage part's synthesized netlist and routed DEF are byte-identical to
+  release 1.0's.
+
+Six-stage figures
+~~~~~~~~~~~~~~~~~
+
+From the six-stage part's recorded sign-off run (record 010). Timing through the
+macros, power and IR drop are estimates, as for the five-stage part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core clock
+     - 1.2 GHz met in all four modes, worst setup slack +30.1 ps at SS
+   * - Hold
+     - worst slack +8.8 ps at FF
+   * - Power on the workload at SS
+     - 94.9 mW
+   * - Static IR drop
+     - 1.33% on VDD, 1.21% on VSS, against 2.4%
+   * - Throughput and latency
+     - one packet per cycle sustained, 15 cycles on every packet
+   * - Size
+     - 58,728 synthesized cells, die 311.58 x 155.79 um, 49.57% utilization
+   * - Scan
+     - 16 chains of 905 cells, longest hop 20.7 um, 59 lockup latches
+   * - Memory BIST
+     - March C- on all twelve macros through the TAP
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Both parts' global routing starts with heavy overflow in its first pass and
+  ends at zero (records 005 and 009). Thinning the M6 straps over the six-stage
+  macros missed the bar set for it and was not kept.
+* The plain constraints were compared with the signed-off ones in the router's
+  timing engine, not in the sign-off command's, whose reading of the reference
+  register differed on the release layout.
+* The open items of release 1.0 below still hold for both parts.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, run::
+
+    make signoff_levels THREADS=4
+
+or ``make signoff`` and ``make signoff LEVEL=gien_prs_s6`` one after the other.
+``make views`` and ``make views LEVEL=gien_prs_s6`` then write each part's
+hand-off views.
+
+Release 1.0
+-----------
 
 Release 1.0 is the five-stage Gien-PRS parser block on ASAP7, routed to GDS
 with scan and memory BIST, and signed off at commit ``033381a`` by the whole
@@ -9,7 +94,7 @@ release run, made from a clean clone of commit ``5572465`` (tag ``v1.0``) with
 and its figures equalled the recorded ones (record 008).
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +122,7 @@ Contents
      - ``runs/``
 
 Figures
--------
+~~~~~~~
 
 All figures come from the recorded sign-off run (record 007, commit
 ``033381a``) unless another run is named. Timing through the macros, power and
@@ -67,7 +152,7 @@ power, so they are estimates.
      - March C- on all ten macros in 2,571 core cycles
 
 Open items
-----------
+~~~~~~~~~~
 
 * Global routing starts with about 17,000 overflowing tracks in its first pass
   and reaches zero only in its later passes (record 005). Detailed routing ends
@@ -82,7 +167,7 @@ Open items
   generation or tester has read the file.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout, with the tools that ``tools/README.rst`` names
 installed, run::

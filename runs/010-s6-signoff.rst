@@ -5,7 +5,8 @@ The six-stage part was laid out by ``make layout LEVEL=gien_prs_s6 THREADS=4``
 with the flow of commit ``c68f1ea`` (the layout of every later commit is the
 same, since no later commit changes the flow's stages) and signed off twice: a
 first whole run at commit ``c19179c`` (``make signoff LEVEL=gien_prs_s6
-SIGNOFF_JOBS=8``), and the recorded run described under `Recorded run`_.
+SIGNOFF_JOBS=8``), and the recorded run at commit ``fac473e`` described under
+`Recorded run`_.
 
 Layout
 ------
@@ -57,10 +58,32 @@ both parts. Every own script of ``make signoff`` passed. The run took 79
 minutes at eight jobs, of which the constraint audits, which started late,
 took the last 17.
 
+Recorded run
+------------
+
+``make signoff LEVEL=gien_prs_s6 THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
+ran in the project's checkout at commit ``fac473e``, with the bench's new ring
+overrun and fail bit checks (twelve runs). The layout was up to date, so no stage
+ran. It took about 68 minutes, the last 23 in the constraint audits.
+
+::
+
+    SIGNOFF PASS gien_prs_s6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check wrote the part's 19 figures into ``runs/signoff.csv``. Mutants
+were caught 30 of 30 and 20 of 20, the gate-level runs passed 24 of 24, and the
+power read 94.88 mW against 94.86 in the first run (the new ``bist_fault`` run
+leaves the workload run as it was); every other figure, the slacks and the drop
+included, equals the first run's. Every own script of ``make signoff`` passed:
+feed points (615 and 630), routed floorplan, SLVT share, chain report (6 of 6),
+scan shift (16 of 16 chains of 905 cells, 2,715 cycles), four-state reset (RTL and
+three netlist seeds, IDCODE ``16A6_0001``), memory BIST on the netlist with the
+STIL file's TAP sequences, and the STIL pattern (238 strobes, no mismatch).
+
 Timing of every mode and corner
 -------------------------------
 
-Worst paths of the first whole run (``slack`` check, the macros' typical-only
+Worst paths of both whole runs, which agree (``slack`` check, the macros' typical-only
 Liberty with 10% derate, so estimates). The capture and memory BIST modes time
 the same paths as the functional mode here, since their case analysis changes
 none of the worst ones. Shift times its scan paths at 10 ns.
@@ -115,7 +138,7 @@ Power and drop
      - Six-stage, this part
    * - Power, SS, workload
      - 80.7 mW
-     - 94.9 mW
+     - 94.9 mW (94.88 in the recorded run)
    * - Static drop, VDD
      - 1.55% (9.7 mV)
      - 1.33% (8.4 mV at (251.3, 33.2) um)

@@ -99,8 +99,9 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - not run
      - not measured
    * - :doc:`010-s6-signoff`
-     - ``c19179c``, six-stage
-     - whole sign-off run, all checks pass but the record (no row yet)
+     - ``c19179c``, then ``fac473e``, six-stage
+     - whole sign-off run, all checks pass but the record (no row yet); then
+       with ``--record``, SIGNOFF PASS
      - +30.1 (estimate)
      - 0
      - +8.8 (FF, estimate)

@@ -18,3 +18,22 @@ gien_prs,setup_slack_ns,0.009117
 gien_prs,synth_cells,47926
 gien_prs,timed_endpoints,100842
 gien_prs,wire_length_um,660088
+gien_prs_s6,bench_calendar_slots_per_idle,125.9
+gien_prs_s6,bench_latency_cycles,15
+gien_prs_s6,bench_packets_per_cycle,1
+gien_prs_s6,bench_sustained_from_ns,3889.4
+gien_prs_s6,bench_sustained_to_ns,6391.4
+gien_prs_s6,cell_area_um2,10665.1
+gien_prs_s6,core_area_um2,47536.2
+gien_prs_s6,die_area_um2,48541
+gien_prs_s6,die_aspect,2
+gien_prs_s6,excepted_endpoints,12804
+gien_prs_s6,exceptions,24
+gien_prs_s6,hold_slack_ns,0.008774
+gien_prs_s6,max_delays_ns,34.8333
+gien_prs_s6,period_ns,0.8333
+gien_prs_s6,power_mw,94.8819
+gien_prs_s6,setup_slack_ns,0.03009
+gien_prs_s6,synth_cells,58777
+gien_prs_s6,timed_endpoints,123200
+gien_prs_s6,wire_length_um,698235

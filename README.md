@@ -3,15 +3,25 @@
 Gien-PRS is the packet header parser for one 800 Gb/s port group of a 51.2 Tb/s
 switch. Each cycle of its 1.2 GHz core clock it takes one packet (valid, port,
 length and the first 64 bytes), walks the protocol graph one header per stage
-through five table-driven parse stages, and sends a 360-bit header vector, the
-payload offset and the error bits east exactly 13 cycles later. Tables load over a
+through table-driven parse stages, and sends a header vector, the payload offset
+and the error bits east a fixed number of cycles later. Tables load over a
 daisy-chained configuration ring. Memory BIST (March C-) runs through an IEEE
 1149.1 TAP, and every flop but the TAP's is on one of 16 scan chains. It is built
-on ASAP7 as one flat block with ten SRAM macros.
+on ASAP7 as one flat block, in two parts from the same RTL: the five-stage part
+`gien_prs` (ten SRAM macros, a 360-bit vector, 13 cycles) and the six-stage
+derivative `gien_prs_s6` (twelve macros, a 432-bit vector, 15 cycles).
 
 <img src="runs/images/gien_prs_small.png" alt="Routed five-stage layout below the supply mesh" width="640">
 
-**Release 1.0, signed off**, commit `5572465` (tag `v1.0`): a clean clone of
+**Both parts are signed off.** The five-stage part is release 1.0, signed off
+again with the derivative's changes at commit `58345d4`
+([runs/011](runs/011-five-stage-rerecord.rst)). The six-stage derivative was
+signed off at commit `fac473e` ([runs/010](runs/010-s6-signoff.rst)). Release
+1.1 holds both parts ([doc/release.rst](doc/release.rst)).
+
+## Five-stage part, release 1.0
+
+**Signed off.** Release 1.0 is commit `5572465` (tag `v1.0`): a clean clone of
 that commit rebuilt the block and ended its `signoff run --release` in SIGNOFF
 PASS with 29 checks, its figures equal to the recorded ones, and every own
 script passed ([runs/008](runs/008-release.rst), release notes in
@@ -54,6 +64,51 @@ after its later passes ([runs/005](runs/005-global-route.rst)); the timing,
 power and IR figures are estimates as said above; the memory models are the
 kit's abstracts, so the GDS has empty macros.
 
+The five-stage part was signed off again at commit `58345d4`, with the
+derivative's changes in place: its locked limits now hold the latency goal and
+the 256 x 128 macros' power adder, and the bench has the new latency, fail bit
+and ring overrun checks. The whole run ended in SIGNOFF PASS with the same
+figures (power 80.74 mW, latency 13 cycles), every own script passed, and the
+routed DEF is byte-identical to release 1.0's
+([runs/011](runs/011-five-stage-rerecord.rst)).
+
+## Six-stage derivative
+
+<img src="runs/images/gien_prs_s6_small.png" alt="Routed six-stage layout below the supply mesh" width="640">
+
+**Signed off** at commit `fac473e`: the whole sign-off run from the project's
+checkout with `--record` ended in SIGNOFF PASS with 28 checks passed and nothing
+pending, and every script of the project's own in `make signoff LEVEL=gien_prs_s6`
+passed (record [runs/010](runs/010-s6-signoff.rst), figures in
+`runs/signoff.csv`). The figures below come from that run unless the table names
+another, and the same caveat on estimates holds.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock | 1.2 GHz at SS, 0.63 V, 100 C with 5% OCV | met in all four modes, worst setup slack +30.1 ps at SS (estimate) | sign-off record 010, `fac473e` |
+| Hold | met at SS and FF, 8 ps uncertainty | met in all four modes, worst hold slack +8.8 ps at FF (estimate) | sign-off record 010, `fac473e` |
+| Port budgets, clocks | as the limits file gives | sdc 40 of 40, clocks 44 of 44, constrained 33 of 33 items | sign-off record 010, `fac473e` |
+| Capture-mode reset path | at least 10 ps at SS (specification's budget) | +203.4 ps from `core_rst_n` in sign-off; +270.4 ps to the memory BIST controller in the flow's timer | sign-off record 010, `fac473e`, `make reset_path` |
+| Power | | 94.9 mW at SS on the workload, macros at 5 mW and 3 mW (estimate) | sign-off record 010, `fac473e` |
+| Static IR drop | 2.4% at the workload's power (3% at 1.25 times) | 1.33% VDD (8.4 mV), 1.21% VSS (7.6 mV) (estimate) | sign-off record 010, `fac473e` |
+| Throughput | 1 packet per cycle | 1.000 packets per cycle, sustained | sign-off record 010, `fac473e`, bench and goals |
+| Latency | exactly 15 cycles, at most 15 | 15 cycles, measured on every packet | sign-off record 010, `fac473e`, bench and goals |
+| Cells | about 52,000 (ceiling 104,000) | 58,728 synthesized, buffers and ties aside | sign-off record 010, `fac473e`, size |
+| SLVT share | at most 32% | 0% | `make vt_share_final LEVEL=gien_prs_s6` |
+| Outline | 2:1 at 47%, die 47,000 to 50,000 um2 | 311.58 x 155.79 um die (aspect 2.000, 48,541.05 um2), 47.03% at the floorplan, 49.57% routed | sign-off record 010, `fac473e`, goals |
+| Scan | 16 chains, balanced within 1, hops at most 25 um | 905 cells each, longest hop 20.7 um, 59 lockup latches | `make chain_report LEVEL=gien_prs_s6` |
+| Scan shift | every chain, final netlist | 16 of 16 chains pass | `make scan_shift LEVEL=gien_prs_s6` |
+| Memory BIST | March C- on all twelve macros through the TAP, final netlist | passes, also as the STIL file's pattern | `make netlist_bist stil_pattern LEVEL=gien_prs_s6` and sign-off gatesim |
+| DRC, LVS, routing | clean | clean (drc 3 of 3, lvs 7 of 7, routing 6 of 6) | sign-off record 010, `fac473e` |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off record 010, `fac473e` |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off record 010, `fac473e` |
+
+The derivative's global routing starts with 10,703 to 11,950 overflowing
+tracks in its first pass over three placer seeds and ends at zero. Thinning the
+M6 straps over its macros lowered the first pass by a third but missed the bar
+that was set before the runs, so it was not kept
+([runs/009](runs/009-s6-congestion.rst)).
+
 ## RTL freeze
 
 The RTL is frozen at commit `f2d1d84`. The outline that it fixes, derived in the
@@ -61,6 +116,12 @@ specification's "Outline" section, is a core of 281.34 x 139.59 um (517 rows of
 5,210 sites) and a die of 283.50 x 141.75 um, 40,186 um2, from 47% utilization on
 a rectangle twice as wide as tall. After the freeze an RTL change needs a reason
 from a report, a review or a failing test.
+
+The one change since is for the derivative (commit `f6dfa2a`): the stage count
+comes from the `PRS_STAGES` define, five unless a design file sets it, and the
+IDCODE's part number carries it. The five-stage netlist that synthesis writes is
+identical to release 1.0's. The derivative's outline, 569 rows of 5,730 sites,
+was frozen from its own first synthesis by the same method.
 
 ## Documents
 
@@ -81,18 +142,27 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 synthesis, place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst). Nothing else is fetched.
 
+Every command builds the five-stage part in `build/`, or the six-stage part in
+`build/s6/` with `LEVEL=gien_prs_s6`.
+
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: tables, lock, design and bench sign-off checks, the flow through detailed placement with its own checks, equivalence with the RTL, and the early sign-off |
+| `make ci` | the test command: the table, STIL and feed point catches, then for both parts side by side the latency, ring overrun and fail bit catches, the lock, design, bench, coverage and mutant checks of the sign-off command, the flow through detailed placement with its own checks, equivalence with the RTL and the early sign-off |
 | `make flow` | synthesis through detailed placement, with a picture |
 | `make layout` | clock trees, routing, the ECO stage, fill, the GDS and a picture |
-| `make congestion_picture` | maps of the global routes and of routes without track limits over the tracks of each gcell |
-| `make views` | the hand-off views of the routed layout, the clock insertion report and the check of the abstract's supply pins |
-| `make lef_pins_catches clock_insertion_catches` | the view checks on bad inputs, which must fail |
-| `make signoff` | the whole level from a clean checkout to GDS, the sign-off command and the project's own scripts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make reset_path` | the capture-mode path from `core_rst_n` into the memory BIST controller on the final layout |
+| `make congestion_picture` | maps of the global routes and of routes without track limits over the tracks of each gcell, with the shortfall over each macro column |
+| `make views` | the hand-off views of the routed layout, with the plain constraints checked port by port against the signed-off ones, the clock insertion report and the check of the abstract's supply pins |
+| `make routed_lower_picture` | pictures of the routed layout below the supply mesh |
+| `make lef_pins_catches clock_insertion_catches handoff_sdc_catches` | the view checks on bad inputs, which must fail |
+| `make signoff` | the whole part from a clean checkout to GDS, the reset path, the sign-off command and the project's own scripts; `SIGNOFF_FLAGS=--record` renews the part's rows of `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff_levels` | `make signoff` for the five-stage part and then the six-stage part |
 | `make bench_sim` | every bench run in the four-state simulator |
 | `make scan_shift reset_x netlist_bist stil_pattern chain_report` | the project's own netlist checks |
+| `make latency_catches fail_bits_catches overrun_catches level_catches` | bench and netlist checks on bad inputs, which must fail |
 
 `THREADS` sets the thread count of every tool run (4 by default); runs repeat
-exactly at a fixed count, and the recorded layout was made at 4. `SIGNOFF_JOBS`
-sets the sign-off command's parallel jobs alone (run 007 used 12). `build/` holds every result and is never committed.
+exactly at a fixed count, and the recorded layouts were made at 4. `SIGNOFF_JOBS`
+sets the sign-off command's parallel jobs alone. `PLACE_SEED` runs the placer
+from another seed for congestion studies, in a build folder of its own
+(`BUILD=build/cong_s2`). `build/` holds every result and is never committed.
