@@ -14,7 +14,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: ci ci_level bench bench_sim latency_catches overrun_catches fail_bits_catches tables tables_catches early equiv \
-        equiv_catches signoff signoff_levels own_checks final_floorplan power_sources power_sources_catches reset_path
+        equiv_catches signoff signoff_levels own_checks final_floorplan final_floorplan_catches power_sources power_sources_catches reset_path
 LEVELS := gien_prs gien_prs_s6
 
 # Whole level from a clean checkout: layout to GDS, the sign-off command and the project's own scripts.
@@ -62,6 +62,15 @@ final_floorplan:
 	python3 scripts/check_floorplan.py --routed --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.tsv \
 	    --cells $(FLOW_DIR)/scan_cells.tsv --settings flow/settings.tcl
 
+# The routed check on the placed layout, which has no signal wires yet, must fail
+final_floorplan_catches: $(FLOW_DIR)/7_detail_place.odb
+	@mkdir -p $(BUILD)/tests
+	@python3 scripts/check_floorplan.py --routed --def $(FLOW_DIR)/7_detail_place.def --chains $(FLOW_DIR)/scan_chains.tsv \
+	    --cells $(FLOW_DIR)/scan_cells.tsv --settings flow/settings.tcl > $(BUILD)/tests/final_floorplan_bad.log 2>&1 || true
+	@if grep -q "^FAIL  signal wires on no layer yet" $(BUILD)/tests/final_floorplan_bad.log; then \
+	    echo "PASS: the routed floorplan check caught the layout without signal wires"; \
+	else echo "FAIL: the routed floorplan check passed a layout without signal wires"; exit 1; fi
+
 vt_share_final:
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.def
 
@@ -74,7 +83,7 @@ ci_level_%:
 	@$(MAKE) --no-print-directory ci_level LEVEL=$*
 
 # The broken-netlist catch needs one level only.
-ci_level: latency_catches overrun_catches fail_bits_catches bench ci_flow equiv early $(if $(filter gien_prs,$(LEVEL)),equiv_catches)
+ci_level: latency_catches overrun_catches fail_bits_catches bench ci_flow final_floorplan_catches equiv early $(if $(filter gien_prs,$(LEVEL)),equiv_catches)
 
 # Compare the images that the table compiler wrote into $(1) with those committed in $(2), below the title line
 define compare_tables

@@ -496,7 +496,9 @@ about 70 um, roughly 50 ps.
 On the six-stage part's first routed layout the path is +270.4 ps in the flow's
 timer. Its synthesis maps the controller's reset logic into faster gates (the
 whole path is 543 ps), and the path covers 179 um between its cells, against
-214 um in the five-stage part, so no fence was needed.
+214 um in the five-stage part, so no fence was needed. Sign-off's capture mode at
+SS reads the worst path from ``core_rst_n`` at +203.4 ps on the same layout (the
+six-stage part's sign-off record).
 
 Outline
 ~~~~~~~

@@ -245,14 +245,15 @@ def check_pins(report, design, macro_boxes):
     return layers
 
 
-def check_layers(report, design, settings, pin_layers):
+def check_layers(report, design, settings, pin_layers, routed=False):
     top = max(layer_number(value.split("-")[1]) for value in (settings["signal_layers"], settings["clock_layers"]))
     report.check(top <= TOP_SIGNAL_LAYER, f"signal and clock routing ends at M{top}")
     pins = [layer_number(layer) for layer in pin_layers if layer]
     report.check(all(number <= TOP_SIGNAL_LAYER for number in pins),
                  f"pins on {', '.join(sorted(pin_layers))}, none above M{TOP_SIGNAL_LAYER}")
     nets = [layer_number(layer) for layer in design["net_layers"]]
-    report.check(all(number <= TOP_SIGNAL_LAYER for number in nets),
+    # A routed layout must have signal wires, else the check would pass a layout that was never routed
+    report.check((bool(nets) or not routed) and all(number <= TOP_SIGNAL_LAYER for number in nets),
                  f"signal wires on {', '.join(sorted(design['net_layers'])) or 'no layer yet'}")
     report.check({"M8", "M9"} <= design["special_layers"], "the supply mesh uses M8 and M9")
 
@@ -351,7 +352,7 @@ def main():
     if core:
         macro_boxes = check_macros(report, design, sizes, blocks, settings, core)
         pin_layers = check_pins(report, design, macro_boxes)
-        check_layers(report, design, settings, pin_layers)
+        check_layers(report, design, settings, pin_layers, args.routed)
     check_chains(report, design, sizes, settings, args.chains, args.cells)
 
     if report.failures:
