@@ -9,7 +9,9 @@ part of release 1.0, which it keeps unchanged. The six-stage part was signed off
 by the whole sign-off run of record 010 at commit ``fac473e`` (SIGNOFF PASS, 28
 checks, nothing pending), and the five-stage part again by that of record 011 at
 commit ``58345d4``, with a routed DEF byte-identical to release 1.0's. The release
-runs of both parts are described in record 012.
+runs, made from a clean clone of commit ``e6ad13d`` (tag ``v1.1``) with ``make
+signoff_levels SIGNOFF_FLAGS=--release``, ended in SIGNOFF PASS with 29 checks for
+each part, their figures equal to the recorded ones (record 012).
 
 What changed
 ~~~~~~~~~~~~

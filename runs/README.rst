@@ -117,3 +117,12 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - 0 at the end of global route (layout unchanged)
      - drc 3 of 3 items pass
      - 8,841.9; routed DEF byte-identical to release 1.0
+   * - :doc:`012-release-1.1`
+     - ``e6ad13d``, clean clone, both parts
+     - whole sign-off runs with ``--release``, SIGNOFF PASS for both
+     - +9.1 and +30.1 (estimates), equal to records 011 and 010
+     - 0
+     - +8.8 and +8.8 (FF, estimates)
+     - 0 at the end of global route
+     - drc 3 of 3 items pass for both
+     - record check 21 of 21 figures equal for each part; both DEFs byte-identical

@@ -16,8 +16,15 @@ derivative `gien_prs_s6` (twelve macros, a 432-bit vector, 15 cycles).
 **Both parts are signed off.** The five-stage part is release 1.0, signed off
 again with the derivative's changes at commit `58345d4`
 ([runs/011](runs/011-five-stage-rerecord.rst)). The six-stage derivative was
-signed off at commit `fac473e` ([runs/010](runs/010-s6-signoff.rst)). Release
-1.1 holds both parts ([doc/release.rst](doc/release.rst)).
+signed off at commit `fac473e` ([runs/010](runs/010-s6-signoff.rst)).
+
+**Release 1.1, signed off**, commit `e6ad13d` (tag `v1.1`), holds both parts: a
+clean clone rebuilt both layouts, byte for byte as recorded, and `make
+signoff_levels SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS with 29 checks for
+each part, the figures equal to the recorded ones, and every own script passed
+([runs/012](runs/012-release-1.1.rst), release notes in
+[doc/release.rst](doc/release.rst)). Later commits add the routed floorplan
+check's catch and these run records.
 
 ## Five-stage part, release 1.0
 
@@ -159,7 +166,7 @@ Every command builds the five-stage part in `build/`, or the six-stage part in
 | `make signoff_levels` | `make signoff` for the five-stage part and then the six-stage part |
 | `make bench_sim` | every bench run in the four-state simulator |
 | `make scan_shift reset_x netlist_bist stil_pattern chain_report` | the project's own netlist checks |
-| `make latency_catches fail_bits_catches overrun_catches level_catches` | bench and netlist checks on bad inputs, which must fail |
+| `make latency_catches fail_bits_catches overrun_catches level_catches final_floorplan_catches` | bench, netlist and layout checks on bad inputs, which must fail |
 
 `THREADS` sets the thread count of every tool run (4 by default); runs repeat
 exactly at a fixed count, and the recorded layouts were made at 4. `SIGNOFF_JOBS`
