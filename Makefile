@@ -33,7 +33,7 @@ signoff_levels:
 	done; exit $$status
 
 # Capture-mode reset path into the memory BIST controller on the final layout
-reset_path: $(FLOW_DIR)/11_eco.odb
+reset_path: $(FINAL_ODB)
 	@RESET_STAGE=final $(PNR_RUN) flow/reset_path.tcl > $(FLOW_DIR)/reset_path.log 2>&1 || \
 	    { tail -30 $(FLOW_DIR)/reset_path.log; exit 1; }
 	@grep -h "^Reset: " $(FLOW_DIR)/reset_path.log
@@ -122,13 +122,15 @@ tables_catches:
 # Every bench run in the four-state simulator, with the level's bench defines
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" 2>/dev/null)
 BENCH_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench'].get('defines') or []))")
-bench_sim:
+# An ECO level's runs take its patched copy of the RTL and bench.
+bench_sim: $(if $(ECO_LEVEL),eco_sources)
 	@mkdir -p $(BUILD)/bench_sim
-	@echo "Bench runs of $(LEVEL), defines: $(or $(BENCH_DEFINES),none)"
+	@echo "Bench runs of $(LEVEL) in $(SOURCE_ROOT), defines: $(or $(BENCH_DEFINES),none)"
 	@status=0; for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-z0-9_=\n' '_'); \
-	    $(call BENCH_SIM_JOB,$$args,$(BENCH_DEFINES)) > $(BUILD)/bench_sim/$$name.log 2>&1; \
-	    if [ "$$(tail -1 $(BUILD)/bench_sim/$$name.log)" = "BENCH PASS" ]; then echo "PASS  $$args"; \
+	    log=$(CURDIR)/$(BUILD)/bench_sim/$$name.log; \
+	    (cd $(SOURCE_ROOT) && $(call BENCH_SIM_JOB,$$args,$(BENCH_DEFINES))) > $$log 2>&1; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "PASS  $$args"; \
 	    else echo "FAIL  $$args"; status=1; fi; \
 	done; exit $$status
 
@@ -184,7 +186,7 @@ fail_bits_catches:
 	else echo "FAIL: the bench passed swapped fail bits"; tail -3 $(FAULT_BAD_DIR)/run.log; exit 1; fi
 
 # Bench, coverage and mutants, design and lock through sign-off
-bench:
+bench: $(if $(ECO_LEVEL),eco_sources)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed design in every mode

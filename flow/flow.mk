@@ -4,16 +4,23 @@ SHELL := bash
 
 # Levels
 # The five-stage part builds in build/ and the six-stage derivative in build/s6/. Each level's design
-# file gives its RTL defines, and the flow settings give each its own outline.
+# file gives its RTL defines, and the flow settings give each its own outline. The functional ECO on the
+# five-stage part, gien_prs_eco1, builds in build/eco1/ from the patched copy of the RTL and bench in
+# build/eco1/src/, and starts from the five-stage part's routed database in build/flow/.
 LEVEL ?= gien_prs
+ECO_LEVEL :=
 ifeq ($(LEVEL),gien_prs)
 BUILD := build
 DESIGN_JSON := design.json
 else ifeq ($(LEVEL),gien_prs_s6)
 BUILD := build/s6
 DESIGN_JSON := designs/gien_prs_s6.json
+else ifeq ($(LEVEL),gien_prs_eco1)
+BUILD := build/eco1
+DESIGN_JSON := designs/gien_prs_eco1.json
+ECO_LEVEL := gien_prs_eco1
 else
-$(error LEVEL is $(LEVEL), expected gien_prs or gien_prs_s6)
+$(error LEVEL is $(LEVEL), expected gien_prs, gien_prs_s6 or gien_prs_eco1)
 endif
 RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines') or []))")
 SYNTH_DIR := $(BUILD)/synth
@@ -22,7 +29,10 @@ FLOW_DIR := $(BUILD)/flow
 PLACE_SEED ?=
 export LEVEL DESIGN_JSON RTL_DEFINES SYNTH_DIR FLOW_DIR THREADS FLOW_HOME PLACE_SEED
 
-RTL_FILES := rtl/prs_pkg.sv $(filter-out rtl/prs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The RTL and bench that a level builds and simulates: rtl/ and tb/ as released, or the ECO's patched copy
+SOURCE_ROOT := $(if $(ECO_LEVEL),$(BUILD)/src,.)
+RELEASED_RTL := rtl/prs_pkg.sv $(filter-out rtl/prs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := $(if $(ECO_LEVEL),$(addprefix $(SOURCE_ROOT)/,$(RELEASED_RTL)),$(RELEASED_RTL))
 FLOW_SDC := constraints/func.sdc constraints/clocks.sdc constraints/interfaces.sdc constraints/ring_crossings.sdc
 FLOW_COMMON := flow/settings.tcl flow/checks.tcl
 export RTL_FILES
@@ -176,15 +186,72 @@ $(FLOW_DIR)/11_eco.odb: THREADS := $(ROUTE_THREADS)
 $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/11_eco.sum
 	$(call run_stage,eco,11_eco)
 
+# Functional ECO on a released part's routed database
+# make rebuilds the release database with the frozen scripts at the thread count that built it, and
+# fails unless its routed DEF has the hash committed in eco/LEVEL/. The patches are applied to a copy
+# of rtl/ and tb/ in $(BUILD)/src, which fails on any patch that does not apply exactly. The ECO stage
+# then edits the release database into $(FLOW_DIR), which the GDS, pictures and checks read.
+ECO_DIR := eco/$(ECO_LEVEL)
+ECO_PATCHES := $(addprefix $(ECO_DIR)/,rtl.patch model.patch bench.patch)
+ECO_START := build/flow
+RELEASE_THREADS := 4
+FINAL_ODB := $(if $(ECO_LEVEL),$(FLOW_DIR)/12_functional_eco.odb,$(FLOW_DIR)/11_eco.odb)
+export ECO_START
+
+.PHONY: eco_sources release_db functional_eco eco_patch_catches release_db_catches
+
+eco_sources: $(SOURCE_ROOT)/applied
+release_db: $(FLOW_DIR)/release_db.sha256
+functional_eco: $(FLOW_DIR)/12_functional_eco.odb
+
+ifneq ($(ECO_LEVEL),)
+$(BUILD)/src.sum: $(RELEASED_RTL) $(sort $(shell find tb -type f)) $(ECO_PATCHES) scripts/apply_patches.sh FORCE
+	$(content_sum)
+$(SOURCE_ROOT)/applied: $(BUILD)/src.sum
+	@echo "Applying the patches of $(ECO_LEVEL)"
+	@scripts/apply_patches.sh . $(SOURCE_ROOT) $(ECO_PATCHES)
+	@touch $@
+$(RTL_FILES) $(SOURCE_ROOT)/tb/files.f: $(SOURCE_ROOT)/applied ;
+
+# The release database and its hash, checked at every call
+$(FLOW_DIR)/release_db.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@$(MAKE) --no-print-directory LEVEL=gien_prs THREADS=$(RELEASE_THREADS) ROUTE_THREADS=$(RELEASE_THREADS) eco
+	@sha256sum $(ECO_START)/final.def > $@.new
+	@if cmp -s <(cut -d' ' -f1 $@.new) <(cut -d' ' -f1 $(ECO_DIR)/release_final_def.sha256); then \
+	    echo "PASS: the rebuilt release database's DEF has the committed hash $$(cut -c1-16 $@.new)"; \
+	else echo "FAIL: the rebuilt release database's DEF $$(cut -c1-16 $@.new) differs from the release's $$(cut -c1-16 $(ECO_DIR)/release_final_def.sha256)"; \
+	    rm $@.new; exit 1; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/12_functional_eco.sum: $(FLOW_DIR)/release_db.sha256 flow/functional_eco.tcl $(FLOW_CLOCKED)
+	$(content_sum)
+$(FLOW_DIR)/12_functional_eco.odb: THREADS := $(ROUTE_THREADS)
+$(FLOW_DIR)/12_functional_eco.odb: $(FLOW_DIR)/12_functional_eco.sum
+	@cp $(ECO_START)/scan_chains.tsv $(ECO_START)/scan_cells.tsv $(ECO_START)/power_sources.toml $(FLOW_DIR)/
+	$(call run_stage,functional_eco,12_functional_eco)
+endif
+
+# A patch that meets a changed line, and a release database with another hash, must each stop the ECO
+ECO_BAD := $(BUILD)/tests/eco_bad
+eco_patch_catches:
+	@rm -rf $(ECO_BAD)/released && mkdir -p $(ECO_BAD)/released && cp -r rtl tb $(ECO_BAD)/released/
+	@sed -i 's/delay\[0\] <= slice\[k\];/delay[0] <= slice[k];  \/\/ edited/' $(ECO_BAD)/released/rtl/prs_output.sv
+	@if scripts/apply_patches.sh $(ECO_BAD)/released $(ECO_BAD)/src $(ECO_PATCHES) > $(ECO_BAD)/patch.log 2>&1; then \
+	    echo "FAIL: the patches applied to an edited copy of the released sources"; exit 1; \
+	elif grep -q "^FAIL: .*rtl.patch does not apply exactly" $(ECO_BAD)/patch.log; then \
+	    echo "PASS: the patch step refused the edited copy of the released sources"; \
+	else echo "FAIL: the patch step failed for another reason"; cat $(ECO_BAD)/patch.log; exit 1; fi
+
 # GDS
-$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/11_eco.odb flow/gds.py FORCE
+$(FLOW_DIR)/gds.sum: $(FINAL_ODB) flow/gds.py FORCE
 	$(content_sum)
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sum
 	@echo "Merging the GDS"
 	@$(PYTHON_EXE) flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -30 $(FLOW_DIR)/gds.log; exit 1; }
 
 # Routed picture
-$(FLOW_DIR)/routed_picture.sum: $(FLOW_DIR)/11_eco.odb flow/routed_picture.tcl FORCE
+$(FLOW_DIR)/routed_picture.sum: $(FINAL_ODB) flow/routed_picture.tcl FORCE
 	$(content_sum)
 $(FLOW_DIR)/gien_prs_routed.png: $(FLOW_DIR)/routed_picture.sum
 	@echo "Drawing the routed layout"
