@@ -244,9 +244,16 @@ Error bits
      - depth
      - The parse has not ended after the last stage.
 
-A stage that sets an error still writes its slice, with every byte out of range
-read as 0, and the parse ends after that stage. The rules for which bytes a stage
-uses are in the specification.
+A stage that sets an error writes an empty slice: all 72 bits are 0, the tag
+included. The parse ends after that stage, and the slices of the stages before it
+are kept. The depth error empties no slice, since the last stage parsed its header.
+The rules for which bytes a stage uses are in the specification.
+
+The empty slice is the rule of the five-stage part from release 1.2 on, carried by
+the routed database of level ``gien_prs_eco1`` (a functional ECO on release 1.1's
+database). The six-stage part keeps release 1.1's rule until its next RTL release:
+a stage that sets an error there still writes its slice, with every byte out of
+range read as 0, so a slice beside an error bit must not be matched on.
 
 Table entry
 -----------

@@ -140,9 +140,12 @@ reach at most 16,065, and the 14-bit offset never overflows. Some examples:
 Errors
 ~~~~~~
 
-Error bits are defined in :doc:`interface`. A stage that sets an error writes its
-slice with the out-of-range bytes as 0, adds its header length to the offset, and
-ends the parse. After the last stage, the output unit sets the depth error if the
+Error bits are defined in :doc:`interface`. A stage that sets an error writes an
+empty slice (all 72 bits 0, the tag included), adds its header length to the
+offset, and ends the parse. The five-stage part follows this rule from release 1.2
+on, through the functional ECO of `Functional ECO on the five-stage part`_. The
+six-stage part keeps release 1.1's rule until its next RTL release: its failing
+stage writes its slice with the out-of-range bytes as 0. After the last stage, the output unit sets the depth error if the
 parse has not ended, and ORs the error bits gathered along the way.
 
 The payload offset is the packet's offset when its parse ended, or after the last
@@ -685,3 +688,80 @@ column at about (251, 35) um, not at the die's corners. The measured worst
 exceeds the budget's sum on VDD by 0.4 mV, since the hand estimates of the lower
 layers take an even load, and the registers there sit among the densest logic of
 the die. Both rails keep more than 6.7 mV of margin.
+
+Functional ECO on the five-stage part
+-------------------------------------
+
+Release 1.2 of the five-stage part is release 1.1's routed database with one
+functional change, made as an ECO (level ``gien_prs_eco1``). The match-action stage
+must not act on the fields of a header that failed to parse, and under release
+1.1's rule a truncated IPv4 header arrived as a slice that looked valid, whose
+zero-filled address bytes matched rules on 0.0.0.0/8.
+
+Logic
+~~~~~
+
+Stage *k*'s four error bits and its slice are registered on the same edge. Every
+error ends the parse and a stage that does not parse writes a zero slice, so
+ANDing slice *k* with "no error" of stage *k*'s error register empties exactly the
+slice of the stage that failed. The gate stands in the output unit, in front of
+the first register of slice *k*'s delay line, and for the last stage in front of
+``out_vector``'s register. Both inputs come from registers, so each new path has a
+full cycle, no flop is added and no path through the length adder changes.
+
+The scan flops have only an inverted output, so "no error" is the AND of the four
+error registers' QN pins (one ``AND4x1`` a stage), and each slice bit's gate takes
+the data net that fed its delay register before the ECO.
+
+ECO bounds
+~~~~~~~~~~
+
+The sign-off configuration of ``gien_prs_eco1`` bounds the change. The bounds were
+derived before the first ECO run from these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Basis
+   * - Slice gates
+     - 360
+     - one ``AND2x2`` for each bit of five 72-bit slices
+   * - No-error gates
+     - 5
+     - one ``AND4x1`` a stage
+   * - Buffers
+     - up to 60
+     - the first delay registers of stages 1 to 3 spread over up to
+       100 x 140 um in the release layout, so each stage's no-error net
+       reaches its 72 gates through up to 12 buffers
+   * - Timing repair
+     - up to 25
+     - buffers on a new path that misses, if any
+   * - Nets of the edit
+     - up to 810
+     - 360 cut data nets and 20 error nets that gain a load, and up to 430 new
+       nets (360 gate outputs, 5 no-error nets, up to 65 buffer nets)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 365 to 450
+     - 365 gates, up to 60 buffers and up to 25 repair cells
+   * - ``cells_removed``
+     - 0
+     - the row fillers, which the ECO removes and puts back, are excepted
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked while the new cells are placed
+   * - ``nets_rerouted``
+     - at most 1,620
+     - the 810 nets of the edit, and as many again for the router's moves of
+       neighbouring wires while it repairs the new routes
+
+A bound is moved only with a written cause.

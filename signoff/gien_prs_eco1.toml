@@ -33,7 +33,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1600
+max = 1620
 
 # SRAM macros, simulated by the project's models, since the kit's model ORs each write into the old word
 [[macro]]
