@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mix",
-      "+test=errors",
+      "+test=error_slices",
       "+test=ring_load",
       "+test=core_reset",
       "+test=ring_reset",
