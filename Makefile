@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/eco_bench.mk
 
 .DEFAULT_GOAL := flow
 
