@@ -49,7 +49,7 @@ endef
 define run_stage
 	@echo "Running $(1)"
 	@$(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }
-	@grep -h "^\(Outline\|Columns\|Bumps\|Scan\|Constraints\|Macros\|Supplies\|Timing\): " $(FLOW_DIR)/$(2).log || true
+	@grep -h "^\(Outline\|Columns\|Bumps\|Scan\|Constraints\|Macros\|Supplies\|Timing\|ECO\): " $(FLOW_DIR)/$(2).log || true
 endef
 
 .PHONY: FORCE synth floorplan pdn taps scan_swap place stitch detail_place picture flow ci_flow \
@@ -160,7 +160,7 @@ eco: $(FLOW_DIR)/11_eco.odb
 gds: $(FLOW_DIR)/final.gds
 routed_picture: $(FLOW_DIR)/gien_prs_routed.png
 congestion_picture: $(FLOW_DIR)/gien_prs_congestion.png $(FLOW_DIR)/gien_prs_demand.png
-layout: gds routed_picture
+layout: gds routed_picture $(if $(ECO_LEVEL),eco_picture)
 
 $(FLOW_DIR)/8_cts.sum: $(FLOW_DIR)/7_detail_place.odb flow/cts.tcl $(FLOW_CLOCKED) FORCE
 	$(content_sum)
@@ -198,7 +198,7 @@ RELEASE_THREADS := 4
 FINAL_ODB := $(if $(ECO_LEVEL),$(FLOW_DIR)/12_functional_eco.odb,$(FLOW_DIR)/11_eco.odb)
 export ECO_START
 
-.PHONY: eco_sources release_db functional_eco eco_patch_catches release_db_catches
+.PHONY: eco_sources release_db functional_eco eco_picture eco_patch_catches release_db_catches
 
 eco_sources: $(SOURCE_ROOT)/applied
 release_db: $(FLOW_DIR)/release_db.sha256
@@ -217,11 +217,8 @@ $(RTL_FILES) $(SOURCE_ROOT)/tb/files.f: $(SOURCE_ROOT)/applied ;
 $(FLOW_DIR)/release_db.sha256: FORCE
 	@mkdir -p $(dir $@)
 	@$(MAKE) --no-print-directory LEVEL=gien_prs THREADS=$(RELEASE_THREADS) ROUTE_THREADS=$(RELEASE_THREADS) eco
+	@scripts/check_release_hash.sh $(ECO_START)/final.def $(ECO_DIR)/release_final_def.sha256
 	@sha256sum $(ECO_START)/final.def > $@.new
-	@if cmp -s <(cut -d' ' -f1 $@.new) <(cut -d' ' -f1 $(ECO_DIR)/release_final_def.sha256); then \
-	    echo "PASS: the rebuilt release database's DEF has the committed hash $$(cut -c1-16 $@.new)"; \
-	else echo "FAIL: the rebuilt release database's DEF $$(cut -c1-16 $@.new) differs from the release's $$(cut -c1-16 $(ECO_DIR)/release_final_def.sha256)"; \
-	    rm $@.new; exit 1; fi
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/12_functional_eco.sum: $(FLOW_DIR)/release_db.sha256 flow/functional_eco.tcl $(FLOW_CLOCKED)
@@ -232,8 +229,25 @@ $(FLOW_DIR)/12_functional_eco.odb: $(FLOW_DIR)/12_functional_eco.sum
 	$(call run_stage,functional_eco,12_functional_eco)
 endif
 
+# Picture of the new cells in one stage's band
+ECO_PICTURE_STAGE ?= 2
+eco_picture: $(FLOW_DIR)/eco_stage$(ECO_PICTURE_STAGE).png
+$(FLOW_DIR)/eco_stage$(ECO_PICTURE_STAGE).png: $(FLOW_DIR)/final.gds flow/eco_picture.py
+	@echo "Drawing the new cells of stage $(ECO_PICTURE_STAGE)"
+	@ECO_PICTURE_STAGE=$(ECO_PICTURE_STAGE) QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco_picture.py \
+	    > $(FLOW_DIR)/eco_picture.log 2>&1 || { tail -30 $(FLOW_DIR)/eco_picture.log; exit 1; }
+
 # A patch that meets a changed line, and a release database with another hash, must each stop the ECO
 ECO_BAD := $(BUILD)/tests/eco_bad
+release_db_catches: $(FLOW_DIR)/release_db.sha256
+	@mkdir -p $(ECO_BAD)
+	@{ cat $(ECO_START)/final.def; echo; } > $(ECO_BAD)/final.def
+	@if scripts/check_release_hash.sh $(ECO_BAD)/final.def $(ECO_DIR)/release_final_def.sha256 > $(ECO_BAD)/hash.log; then \
+	    echo "FAIL: the hash check passed a DEF with one more line end"; exit 1; \
+	elif grep -q "^FAIL: .* has SHA-256 .*, the release's is" $(ECO_BAD)/hash.log; then \
+	    echo "PASS: the hash check refused a DEF with one more line end"; \
+	else echo "FAIL: the hash check failed for another reason"; cat $(ECO_BAD)/hash.log; exit 1; fi
+
 eco_patch_catches:
 	@rm -rf $(ECO_BAD)/released && mkdir -p $(ECO_BAD)/released && cp -r rtl tb $(ECO_BAD)/released/
 	@sed -i 's/delay\[0\] <= slice\[k\];/delay[0] <= slice[k];  \/\/ edited/' $(ECO_BAD)/released/rtl/prs_output.sv

@@ -14,8 +14,7 @@ gds = "build/eco1/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*"]
-reason = "the ECO stage removes the row fillers so that the new gates can be placed, and fills the rows again after routing; every other start cell stays where it was"
+reason = "release 1.1's five-stage layout is kept as signed off; the ECO only adds the empty-slice gates and their buffers, placed in free sites with every start cell locked"
 
 # Bounds derived in the specification's ECO section before the first ECO run
 [[goal]]
