@@ -16,7 +16,8 @@ SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: ci ci_level bench bench_sim latency_catches overrun_catches fail_bits_catches tables tables_catches early equiv \
         equiv_catches signoff signoff_levels own_checks final_floorplan final_floorplan_catches power_sources power_sources_catches reset_path
-LEVELS := gien_prs gien_prs_s6
+# The ECO level follows the five-stage part, whose routed database it starts from
+LEVELS := gien_prs gien_prs_eco1 gien_prs_s6
 
 # Whole level from a clean checkout: layout to GDS, the sign-off command and the project's own scripts.
 # Every part runs even when an earlier one fails, and the target fails if any did.
@@ -78,13 +79,18 @@ vt_share_final:
 # Checks of every landing
 # The levels run side by side, each with its own build folder and THREADS threads.
 ci: tables tables_catches stil_catches power_sources_catches
-	@$(MAKE) --no-print-directory -j 2 -O $(addprefix ci_level_,$(LEVELS))
+	@$(MAKE) --no-print-directory -j 3 -O $(addprefix ci_level_,$(LEVELS))
 
 ci_level_%:
 	@$(MAKE) --no-print-directory ci_level LEVEL=$*
 
 # The broken-netlist catch needs one level only.
+# An ECO level places nothing in CI: its patches, bench and catches, and its synthesized netlist's constraints.
+ifeq ($(ECO_LEVEL),)
 ci_level: latency_catches overrun_catches fail_bits_catches bench ci_flow final_floorplan_catches equiv early $(if $(filter gien_prs,$(LEVEL)),equiv_catches)
+else
+ci_level: eco_patch_catches eco_bench_catches bench early
+endif
 
 # Compare the images that the table compiler wrote into $(1) with those committed in $(2), below the title line
 define compare_tables
@@ -191,8 +197,10 @@ bench: $(if $(ECO_LEVEL),eco_sources)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed design in every mode
-early: $(FLOW_DIR)/7_detail_place.odb
-	$(SIGNOFF) --early $(FLOW_DIR)/7_detail_place.def --out $(BUILD)/signoff/early
+# An ECO level's constraints on its synthesized netlist, since CI does not place it
+EARLY_DESIGN := $(if $(ECO_LEVEL),$(SYNTH_DIR)/gien_prs.v,$(FLOW_DIR)/7_detail_place.def)
+early: $(if $(ECO_LEVEL),$(SYNTH_DIR)/gien_prs.v,$(FLOW_DIR)/7_detail_place.odb)
+	$(SIGNOFF) --early $(EARLY_DESIGN) --out $(BUILD)/signoff/early
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(FLOW_DIR)/7_detail_place.odb

@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it with the kit's Liberty and LEF figures. A second
-review of the plan followed and added cases S1 to S6, and the plan of the six-stage
-derivative added cases D1 to D5. Each row gives the failing
+review of the plan followed and added cases S1 to S6, the plan of the six-stage
+derivative added cases D1 to D5, and the plan of the first functional ECO added
+cases E1 to E4. Each row gives the failing
 case, its severity, the fix that the specification now carries, and the bench run
 or run record that covers it. Bench runs are named by their ``+test=`` value.
 
@@ -178,6 +179,48 @@ or run record that covers it. Bench runs are named by their ``+test=`` value.
      - The bar is stated before the runs, and the M6 trial is judged on three
        seeds against a six-stage baseline of three seeds measured the same way.
      - the six-stage global route congestion record
+   * - E1
+     - The scan flops are ``SDFHx1``, which have only QN. A NOR of the error
+       registers' pins reads 1111 on a clean packet and gives 0, so every good
+       slice would be cleared and ``out_vector`` would always be 0. The four-input
+       NOR cells are also barred by the synthesis cell list.
+     - serious
+     - "No error" is the AND of the four QN values (``AND4x1``), and each slice
+       gate takes the data net that fed its delay register, never a register pin.
+     - ``equiv`` of the ECO level against the resynthesized patched RTL;
+       ``gatesim``, which runs the patched bench, ``error_slices`` included, on
+       the ECO's final netlist
+   * - E2
+     - The lock check needs a locked limits file of the configuration's name, and
+       nothing stopped an edit of ``tb/`` in place of a patch, which would break
+       the released level's own bench.
+     - moderate
+     - ``signoff/gien_prs_eco1.limits.toml`` (the five-stage limits, unchanged) and
+       ``rtl/``, ``tb/`` and ``constraints/`` as released in 1.1 are locked. Every
+       RTL, model and bench change is a patch in ``eco/gien_prs_eco1/``, applied
+       to a copy, and a patch that does not apply exactly stops the build.
+     - ``lock`` at every landing; ``make eco_patch_catches`` in CI
+   * - E3
+     - Routed DEFs are never committed, so a clean ``make signoff`` had nothing to
+       compare its rebuilt start database with, and the [frozen] start would only
+       be assumed to be release 1.1's.
+     - moderate
+     - The SHA-256 of release 1.1's five-stage routed DEF is committed in
+       ``eco/gien_prs_eco1/``, and make compares the rebuilt DEF with it before
+       the ECO stage runs.
+     - the ECO level's ``make signoff``, which stops on another hash; ``make
+       release_db_catches``
+   * - E4
+     - 360 AND2, 5 AND4 and the no-error buffers make about 385 cells and nets;
+       with 360 cut data nets and 20 error nets that gain a load, at least 765
+       nets are rerouted, and the router also moves neighbouring wires. Bounds
+       taken from the first estimate would fail the first run.
+     - moderate
+     - The bounds on cells added, removed and moved and on nets rerouted are
+       derived from these counts with a stated allowance before the first ECO run
+       (the specification's "ECO bounds" section), and are never moved to fit a
+       run without a written cause.
+     - ``frozen`` and ``goals`` of the ECO level's sign-off run
 
 The first synthesis set the stage count to five (see the run records). The
 findings above were worked at six stages; each holds, with its fix, at any count
