@@ -43,7 +43,8 @@ reset_path: $(FINAL_ODB)
 # The project's own scripts on the final layout and netlist
 own_checks:
 	@status=0; \
-	for check in power_sources final_floorplan vt_share_final chain_report scan_shift reset_x netlist_bist stil_pattern; do \
+	for check in power_sources final_floorplan vt_share_final chain_report $(if $(ECO_LEVEL),chain_unchanged) \
+	        scan_shift reset_x netlist_bist stil_pattern; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL: $$check"; status=1; }; \
 	done; exit $$status
 
@@ -233,6 +234,7 @@ RESET_X_PASS := Reset X: [0-9]+ samples, 0 failures
 LEVEL_DEFINES := $(addprefix --define ,$(RTL_DEFINES))
 
 .PHONY: scan_shift scan_shift_catches reset_x reset_x_catches netlist_bist chain_report chain_report_catches \
+        chain_unchanged chain_unchanged_catches \
         stil_catches stil_pattern stil_pattern_catches level_catches
 
 $(CELL_MODELS): tests/netlist_cells.py tests/models/tap_flops.v
@@ -340,6 +342,36 @@ chain_report:
 	@mkdir -p $(CHAIN_REPORT_DIR)
 	python3 scripts/chain_report.py --chains $(TEST_CHAINS) --def $(TEST_DEF) \
 	    --report $(CHAIN_REPORT_DIR)/scan_chains.rpt --handoff $(CHAIN_REPORT_DIR)/scan_chains.def
+
+# An ECO adds no flop, so its chain report and hand-off chains must be those of the release it starts from,
+# below the headers, which name the level and files
+ECO_START_LEVEL := gien_prs
+define compare_chains
+if ! cmp -s <(tail -n +5 $(1)/scan_chains.rpt) <(tail -n +5 $(2)/scan_chains.rpt); then \
+    echo "FAIL: the chain report of $(1) differs from that of $(2)"; diff <(tail -n +5 $(1)/scan_chains.rpt) <(tail -n +5 $(2)/scan_chains.rpt) | head -5; exit 1; \
+elif ! cmp -s <(tail -n +2 $(1)/scan_chains.def) <(tail -n +2 $(2)/scan_chains.def); then \
+    echo "FAIL: the hand-off chains of $(1) differ from those of $(2)"; exit 1; \
+else echo "PASS: the chain report and hand-off chains of $(1) are those of $(2)"; fi
+endef
+
+chain_unchanged:
+	@[ -n "$(ECO_LEVEL)" ] || { echo "FAIL: chain_unchanged compares an ECO level with its start"; exit 1; }
+	@$(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) chain_report > /dev/null
+	@$(MAKE) --no-print-directory chain_report > /dev/null
+	@$(call compare_chains,$(FLOW_DIR),$(ECO_START))
+
+# A chain report with one hop longer must fail the comparison
+chain_unchanged_catches: chain_unchanged
+	@rm -rf $(TEST_DIR)/chain_unchanged_bad && mkdir -p $(TEST_DIR)/chain_unchanged_bad
+	@cp $(FLOW_DIR)/scan_chains.def $(TEST_DIR)/chain_unchanged_bad/
+	@sed '0,/^ *0  scan_in/s/ 5\.2  core_clk/ 5.3  core_clk/' $(FLOW_DIR)/scan_chains.rpt > $(TEST_DIR)/chain_unchanged_bad/scan_chains.rpt
+	@if cmp -s $(FLOW_DIR)/scan_chains.rpt $(TEST_DIR)/chain_unchanged_bad/scan_chains.rpt; then \
+	    echo "FAIL: the edit of the chain report found no line to change"; exit 1; fi
+	@if ( $(call compare_chains,$(TEST_DIR)/chain_unchanged_bad,$(ECO_START)) ) > $(TEST_DIR)/chain_unchanged_bad/run.log 2>&1; then \
+	    echo "FAIL: the chain comparison passed a longer hop"; exit 1; \
+	elif grep -q "^FAIL: the chain report of .* differs" $(TEST_DIR)/chain_unchanged_bad/run.log; then \
+	    echo "PASS: the chain comparison caught the longer hop"; \
+	else echo "FAIL: the chain comparison failed for another reason"; cat $(TEST_DIR)/chain_unchanged_bad/run.log; exit 1; fi
 
 # Chains with four faults must fail on each
 chain_report_catches:
