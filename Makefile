@@ -21,7 +21,8 @@ LEVELS := gien_prs gien_prs_eco1 gien_prs_s6
 
 # Whole level from a clean checkout: layout to GDS, the sign-off command and the project's own scripts.
 # Every part runs even when an earlier one fails, and the target fails if any did.
-signoff: layout
+# An ECO level also needs its patched copy and that copy's netlist, the equivalence reference.
+signoff: layout $(if $(ECO_LEVEL),eco_sources $(SYNTH_DIR)/gien_prs.v)
 	@status=0; \
 	$(MAKE) --no-print-directory reset_path || status=1; \
 	$(SIGNOFF) || status=1; \
