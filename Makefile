@@ -292,7 +292,7 @@ reset_x_catches: $(CELL_MODELS)
 netlist_bist: $(CELL_MODELS) $(TEST_STIL)
 	@status=0; for test in $(NETLIST_TESTS); do \
 	    python3 tests/netlist_bench.py --netlist $(TEST_NETLIST) --cells $(CELL_MODELS) --test $$test \
-	        --stil $(TEST_STIL) --design $(DESIGN_JSON) \
+	        --stil $(TEST_STIL) --design $(DESIGN_JSON) --root $(SOURCE_ROOT) \
 	        --out $(TEST_DIR)/netlist_bench/$$test \
 	        --run "$(call SIM_CELLS_JOB,$(TEST_DIR)/netlist_bench/$$test/files.f,gien_prs_tb)" \
 	        || status=1; \

@@ -23,34 +23,38 @@ def modules(path):
         return set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
 
 
-def bench_files(cells, netlist):
+def bench_files(cells, netlist, root):
     """The bench's own file list with the netlist in place of the RTL.
 
     The package stays, since the bench imports it. Models of kit cells give way
-    to the kit's own, which the netlist needs for every cell.
+    to the kit's own, which the netlist needs for every cell. The list and its
+    files are taken from root, which holds the level's rtl/ and tb/.
     """
-    if os.path.isfile(BENCH_LIST):
+    bench_list = os.path.join(root, BENCH_LIST)
+    if os.path.isfile(bench_list):
         entries = []
-        with open(BENCH_LIST) as handle:
+        with open(bench_list) as handle:
             for line in handle:
                 line = line.split("//")[0].strip()
                 if line and not line.startswith("#"):
                     entries.extend(line.split())
-        print(f"Netlist bench: files from {BENCH_LIST}")
+        print(f"Netlist bench: files from {bench_list}")
     else:
         entries = list(BENCH_FILES)
-        print(f"Netlist bench: no {BENCH_LIST}, the bench's files are taken as {' '.join(BENCH_FILES)}")
+        print(f"Netlist bench: no {bench_list}, the bench's files are taken as {' '.join(BENCH_FILES)}")
     kit = modules(cells)
     files = []
     for entry in entries:
         if entry.startswith(("-", "+")):
             files.append(entry)
-        elif entry.startswith("rtl/") and not entry.endswith("_pkg.sv"):
             continue
-        elif os.path.isfile(entry) and modules(entry) and modules(entry) <= kit:
-            print(f"Netlist bench: {entry} left out for the kit's model")
+        path = os.path.normpath(os.path.join(root, entry))
+        if entry.startswith("rtl/") and not entry.endswith("_pkg.sv"):
+            continue
+        elif os.path.isfile(path) and modules(path) and modules(path) <= kit:
+            print(f"Netlist bench: {path} left out for the kit's model")
         else:
-            files.append(entry)
+            files.append(path)
     return files + [cells, netlist]
 
 
@@ -70,7 +74,7 @@ def scan_values(files, port):
     """Every value that the bench's own files give one scan input."""
     values = []
     for path in files:
-        if path.startswith("tb/") and path.endswith(".sv"):
+        if os.path.basename(os.path.dirname(path)) == "tb" and path.endswith(".sv"):
             with open(path) as handle:
                 values += re.findall(rf"\b{port}\s*<?=(?!=)\s*([^;,)]+)", handle.read())
     return [value.strip() for value in values]
@@ -123,6 +127,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--stil", help="play the TAP macros of this STIL file in the bist run")
     parser.add_argument("--design", default="design.json", help="design file whose defines the bench takes")
+    parser.add_argument("--root", default=".", help="folder with the level's rtl/ and tb/, a patched copy for an ECO level")
     args = parser.parse_args()
 
     for path in (args.netlist, args.design):
@@ -134,13 +139,13 @@ def main():
     # Compile the package and bench with the level's defines, which must give the netlist's stage count
     try:
         entries, defines = design_defines(args.design)
-        facts = write_stil.read_rtl("rtl", defines)
+        facts = write_stil.read_rtl(os.path.join(args.root, "rtl"), defines)
         write_stil.match_stages(write_stil.Netlist(args.netlist), facts)
     except (ValueError, OSError) as error:
         print(f"FAIL  {error}")
         return 1
     print(f"Netlist bench: defines {' '.join(entries) or 'none'} from {args.design}, {facts['NUM_STAGES']} stages")
-    files = [f"+define+{entry}" for entry in entries] + bench_files(args.cells, args.netlist)
+    files = [f"+define+{entry}" for entry in entries] + bench_files(args.cells, args.netlist, args.root)
 
     # The scan enable must stay at 0. A scan_in pattern reaches no flop then, and only the gated scan_out.
     # scan_mode is raised only by the bench's update run, which this script does not run.
