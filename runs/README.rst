@@ -126,3 +126,21 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - 0 at the end of global route
      - drc 3 of 3 items pass for both
      - record check 21 of 21 figures equal for each part; both DEFs byte-identical
+   * - :doc:`013-functional-eco`
+     - ``59de7e1``, ECO level on release 1.1's five-stage database
+     - ECO stage: 408 cells and 408 nets added, incremental route, fill
+     - +24.5 (flow's timer, +25.0 before)
+     - 0
+     - +9.0 (FF, flow's timer, unchanged)
+     - incremental: 788 nets routed, 0 router violations
+     - 0 router violations
+     - 8,878.5 (sign-off figure); worst new path +156.6 (flow)
+   * - :doc:`014-eco1-signoff`
+     - ``2299959``, ECO level
+     - whole sign-off run with ``--record``, SIGNOFF PASS
+     - +8.3 (capture, estimate; +9.1 before)
+     - 0
+     - +8.8 (FF, estimate)
+     - 850 nets rerouted (bound 1,620)
+     - drc 3 of 3 items pass
+     - 8,878.5; 408 cells added, 0 removed, resized or moved
