@@ -417,6 +417,27 @@ ring must keep to these rules:
 * Expect a command for a node other than 0 to 5, or with an ``op`` other than
   write or read, to come back on ``ring_out``, six ring cycles after it entered.
 
+Five-stage part from release 1.2
+--------------------------------
+
+From release 1.2 on, the five-stage part is the ECO level ``gien_prs_eco1``: the
+same block with the empty-slice rule of :doc:`interface`. Take its views from
+``make views LEVEL=gien_prs_eco1``, which writes them into ``build/eco1/views/``
+from the ECO's final layout. The outline, pins, pin order, supply pins, scan
+chains, STIL file, IDCODE and clock trees are release 1.1's, so a floorplan and
+test program built for release 1.1 stand. What changes:
+
+* The match-action stage sees an all-zero slice, tag included, from a stage whose
+  error bit is set, and can drop the tag check that release 1.1 needed on such a
+  packet. The six-stage part still sends the earlier slice.
+* The abstract's obstructions, the timing models, the parasitics and the plain
+  constraints' reference pins follow the ECO layout. The worst output-port
+  slacks moved by at most 1.6 ps (setup at SS, +108.3 to +109.9 ps), and the
+  mean clock arrival of ``core_clk`` at SS by 0.1 ps (record 014 in the run
+  records).
+* The 408 new cells add no measurable power (80.74 mW on the workload at SS, as
+  before) and leave the drop at 1.55% on VDD and 1.56% on VSS.
+
 Six-stage part
 --------------
 

@@ -1,6 +1,92 @@
 Gien-PRS releases
 =================
 
+Release 1.2
+-----------
+
+Release 1.2 changes the five-stage part's function by an ECO on its routed
+database: a stage that sets an error (overrun, truncated or bad length) sends
+an empty slice, all 72 bits 0 with the tag, where release 1.1 sent the slice with
+its out-of-range bytes read as 0. The earlier stages' slices, the payload
+offset, the error bits, the 13-cycle latency and the throughput are unchanged,
+and the depth error empties no slice. The five-stage part of release 1.2 is the
+level ``gien_prs_eco1``; the six-stage part is release 1.1's, unchanged, and
+keeps the earlier rule until its next RTL release.
+
+The ECO level was signed off by the whole sign-off run of record 014 at commit
+``2299959`` (SIGNOFF PASS, 29 checks, nothing pending). The release run is made
+from a clean clone with ``make signoff_levels SIGNOFF_FLAGS=--release``, which
+signs off the five-stage part as released in 1.1, the ECO level and the
+six-stage part (record 015).
+
+What changed
+~~~~~~~~~~~~
+
+* The new level ``gien_prs_eco1`` starts from release 1.1's five-stage routed
+  database, which make rebuilds from the frozen scripts and checks against the
+  SHA-256 committed in ``eco/gien_prs_eco1/``.
+* Its RTL, model and bench are release 1.1's with the patches in
+  ``eco/gien_prs_eco1/`` applied to a copy. ``rtl/``, ``tb/`` and
+  ``constraints/`` are locked as released.
+* The ECO stage adds 408 cells (360 AND2, 5 AND4, 43 buffers) and no flop. No
+  start cell moved, was removed or changed size, and ports, pins, outline and
+  clock trees are unchanged (sign-off's frozen check, record 014).
+* The scan chains, STIL file, IDCODE (``16A5_0001``) and memory BIST are those
+  of release 1.1. The abstract keeps its pins; its obstructions, the timing
+  models, parasitics and the plain constraints' reference pins follow the new
+  layout (``make views LEVEL=gien_prs_eco1``).
+
+ECO figures
+~~~~~~~~~~~
+
+From the ECO level's recorded sign-off run (record 014). Timing through the
+macros, power and IR drop are estimates, as for the other parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core clock
+     - 1.2 GHz met in all four modes, worst setup slack +8.3 ps (capture mode at
+       SS, +9.1 ps in release 1.1), +26.1 ps functional
+   * - Hold
+     - worst slack +8.8 ps at FF, as in release 1.1
+   * - Power on the workload at SS
+     - 80.74 mW, as in release 1.1
+   * - Static IR drop
+     - 1.55% on VDD, 1.56% on VSS, against 2.4%
+   * - Edit
+     - 408 cells added, 0 removed, resized or moved, 850 nets rerouted
+   * - Size
+     - 56,589 placed cells, 49.97% utilization, die 283.50 x 141.75 um as
+       released
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off's rtl check rests 4 of 37,128 compare points on 64 random runs, not
+  on a full proof; its equiv check proves the netlist equal to the patched RTL's
+  netlist in full.
+* No mutant of sign-off's draw lands on the new gates. Their test is the
+  ``error_slices`` run, which fails the released RTL on each of its 20 error
+  cases, and sign-off's gate-level runs of the patched bench.
+* The six-stage part keeps release 1.1's rule.
+* The open items of releases 1.1 and 1.0 below still hold.
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, run::
+
+    make signoff_levels THREADS=4
+
+or ``make signoff``, ``make signoff LEVEL=gien_prs_eco1`` and ``make signoff
+LEVEL=gien_prs_s6``. The ECO level rebuilds the five-stage database first if it
+is missing, at four threads, since only that thread count gives the released
+DEF. ``make views LEVEL=gien_prs_eco1`` writes the five-stage part's hand-off
+views into ``build/eco1/views/``.
+
 Release 1.1
 -----------
 

@@ -9,9 +9,55 @@ daisy-chained configuration ring. Memory BIST (March C-) runs through an IEEE
 1149.1 TAP, and every flop but the TAP's is on one of 16 scan chains. It is built
 on ASAP7 as one flat block, in two parts from the same RTL: the five-stage part
 `gien_prs` (ten SRAM macros, a 360-bit vector, 13 cycles) and the six-stage
-derivative `gien_prs_s6` (twelve macros, a 432-bit vector, 15 cycles).
+derivative `gien_prs_s6` (twelve macros, a 432-bit vector, 15 cycles). From
+release 1.2 on, the five-stage part is `gien_prs_eco1`: release 1.1's routed
+five-stage database with a functional ECO, after which a stage that sets an error
+sends an empty slice (all 72 bits 0) rather than one with its out-of-range bytes
+read as 0.
 
 <img src="runs/images/gien_prs_small.png" alt="Routed five-stage layout below the supply mesh" width="640">
+
+## Release 1.2: the empty-slice ECO on the five-stage part
+
+<img src="runs/images/gien_prs_eco1_stage2.png" alt="Stage 2's new ECO cells in magenta between the macro columns" width="480">
+
+**The ECO level `gien_prs_eco1` is signed off** at commit `2299959`: its whole
+sign-off run with `--record` ended in SIGNOFF PASS with 29 checks and nothing
+pending ([runs/014](runs/014-eco1-signoff.rst)). The ECO stage and its figures
+are in [runs/013](runs/013-functional-eco.rst). The release run of all three
+levels from a clean clone is described in [doc/release.rst](doc/release.rst)
+once it has run.
+
+The rule, its logic and the bounds on the edit are in the specification's
+"Functional ECO on the five-stage part" section; the interface document gives
+the rule per part. The RTL, bench and constraints stay as released in 1.1, and
+the ECO's RTL, model and bench changes are patches in `eco/gien_prs_eco1/`, which
+make applies to a copy in `build/eco1/src/`. make rebuilds the release database
+from the frozen scripts and stops unless its routed DEF has release 1.1's
+SHA-256, committed beside the patches. The ECO stage (`flow/functional_eco.tcl`)
+then adds the gates on that database.
+
+| Item | Bound or target | Measured | Run |
+| --- | --- | --- | --- |
+| Cells added | 365 to 450 (specification, "ECO bounds") | 408: 360 AND2, 5 AND4, 43 buffers | sign-off frozen and goals, record 014 |
+| Cells removed, resized, moved | 0 removed and moved | 0, 0, 0 | record 014 |
+| Nets rerouted | at most 1,620 | 850 (788 of the edit, 62 neighbours) | record 014 |
+| Ports, pins, pin order, outline, placement, clock tree | unchanged | 0 changes each | record 014 |
+| Equivalence | ECO netlist equal to the patched RTL's netlist | 11,887 of 11,887 registers, 413 of 413 outputs proved | record 014 |
+| Core clock, hold | as release 1.1 | setup +8.3 ps (capture, SS; +9.1 before), +26.1 ps functional; hold +8.8 ps at FF (estimates) | record 014 |
+| Power, IR drop | 2.4% | 80.74 mW; 1.55% VDD, 1.56% VSS (estimates) | record 014 |
+| Bench | the new rule at every stage | 12 runs pass, `error_slices` with 20 error cases, a clean end and a depth error; the same run fails the released RTL on all 20 | record 014, `make eco_bench_catches` |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 100% and 100%; 30 of 30, 20 of 20 | record 014 |
+| Scan chains | unchanged (no flop added) | chain report and hand-off chains equal to the release's | `make chain_unchanged`, record 014 |
+| Own scripts | pass | feed points, routed floorplan, SLVT share, chains, scan shift, four-state reset, netlist BIST, STIL pattern, reset path | record 014 (netlist BIST after the fix at `ac91568`) |
+
+What stays open for release 1.2: the release run of the three levels from a clean
+clone (next); sign-off's rtl check rests 4 of 37,128 compare points on random
+cycles, not a full proof; no mutant of sign-off's draw lands on the new gates,
+whose test is the catch of the bench on the released RTL; the six-stage part
+keeps release 1.1's rule until its next RTL release.
+
+## Release 1.1
 
 **Both parts are signed off.** The five-stage part is release 1.0, signed off
 again with the derivative's changes at commit `58345d4`
@@ -126,7 +172,9 @@ from a report, a review or a failing test.
 
 The one change since is for the derivative (commit `f6dfa2a`): the stage count
 comes from the `PRS_STAGES` define, five unless a design file sets it, and the
-IDCODE's part number carries it. The five-stage netlist that synthesis writes is
+IDCODE's part number carries it. Since release 1.1, `rtl/`, `tb/` and
+`constraints/` are locked as released, and the empty-slice rule is a patch to a
+copy (`eco/gien_prs_eco1/`). The five-stage netlist that synthesis writes is
 identical to release 1.0's. The derivative's outline, 569 rows of 5,730 sites,
 was frozen from its own first synthesis by the same method.
 
@@ -149,12 +197,14 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 synthesis, place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst). Nothing else is fetched.
 
-Every command builds the five-stage part in `build/`, or the six-stage part in
-`build/s6/` with `LEVEL=gien_prs_s6`.
+Every command builds the five-stage part in `build/`, the six-stage part in
+`build/s6/` with `LEVEL=gien_prs_s6`, or the ECO level in `build/eco1/` with
+`LEVEL=gien_prs_eco1`. The ECO level's layout starts from the five-stage part's
+routed database in `build/flow/`, which make builds first at four threads.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: the table, STIL and feed point catches, then for both parts side by side the latency, ring overrun and fail bit catches, the lock, design, bench, coverage and mutant checks of the sign-off command, the flow through detailed placement with its own checks, equivalence with the RTL and the early sign-off |
+| `make ci` | the test command: the table, STIL and feed point catches, then the three levels side by side: for both parts the latency, ring overrun and fail bit catches, the lock, design, bench, coverage and mutant checks of the sign-off command, the flow through detailed placement with its own checks, equivalence with the RTL and the early sign-off; for the ECO level the patches, the patch and bench catches, the same sign-off checks of its bench and the early sign-off of its synthesized netlist |
 | `make flow` | synthesis through detailed placement, with a picture |
 | `make layout` | clock trees, routing, the ECO stage, fill, the GDS and a picture |
 | `make reset_path` | the capture-mode path from `core_rst_n` into the memory BIST controller on the final layout |
@@ -163,7 +213,10 @@ Every command builds the five-stage part in `build/`, or the six-stage part in
 | `make routed_lower_picture` | pictures of the routed layout below the supply mesh |
 | `make lef_pins_catches clock_insertion_catches handoff_sdc_catches` | the view checks on bad inputs, which must fail |
 | `make signoff` | the whole part from a clean checkout to GDS, the reset path, the sign-off command and the project's own scripts; `SIGNOFF_FLAGS=--record` renews the part's rows of `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make signoff_levels` | `make signoff` for the five-stage part and then the six-stage part |
+| `make signoff_levels` | `make signoff` for the five-stage part, the ECO level and the six-stage part, one after the other |
+| `make eco_sources release_db functional_eco LEVEL=gien_prs_eco1` | the patched copy of the RTL and bench, the release database with its hash check, and the ECO stage |
+| `make eco_picture LEVEL=gien_prs_eco1` | a picture of one stage's new cells (`ECO_PICTURE_STAGE`, 2 by default) |
+| `make eco_patch_catches release_db_catches eco_bench_catches chain_unchanged_catches LEVEL=gien_prs_eco1` | the ECO's checks on bad inputs, which must fail |
 | `make bench_sim` | every bench run in the four-state simulator |
 | `make scan_shift reset_x netlist_bist stil_pattern chain_report` | the project's own netlist checks |
 | `make latency_catches fail_bits_catches overrun_catches level_catches final_floorplan_catches` | bench, netlist and layout checks on bad inputs, which must fail |
