@@ -542,7 +542,10 @@ netlist in ``build/flow``: the feed points, the routed floorplan, the SLVT share
 chain report, the scan shift, the reset test, the netlist BIST and the STIL pattern.
 ``make own_checks LEVEL=gien_prs_s6`` does the same for the six-stage part in
 ``build/s6/flow``. Each level compiles the package, the RTL and the bench with the defines
-of its design file.
+of its design file. ``make own_checks LEVEL=gien_prs_eco1`` runs them on the ECO level in
+``build/eco1/flow``, with the patched RTL and bench of ``build/eco1/src``, and also checks
+that its chain report and hand-off chains are those of the release database
+(``make chain_unchanged``).
 
 To test another netlist of a level, such as the placed one, name it with its chain file,
 layout and a STIL file of its own, which make writes:
@@ -633,6 +636,12 @@ gate-level runs repeat it on the synthesized and final netlists. ``make
 fail_bits_catches`` swaps each collar's two fail bits in a copy of the RTL, and the run
 fails there on both parts. A swap between two fail bits other than the chosen one is
 not caught.
+
+The ECO level of release 1.2 adds no flop, so its 16 chains, lockup latches and STIL
+file are release 1.1's five-stage ones. On its final netlist (record 014 in the run
+records) the chain report passed 6 of 6 checks and equals the release's below its
+header, the scan shift passed 16 of 16 chains, the STIL pattern ran 246 vectors with no
+mismatch, and the netlist BIST run passed once the script took the level's patched bench.
 
 Not run: ``test_setup``, ``load_unload`` with pattern data, the capture procedures and
 ``scan_exit`` in any simulation, pattern generation, and any tester.
