@@ -51,6 +51,10 @@ then adds the gates on that database.
 | Scan chains | unchanged (no flop added) | chain report and hand-off chains equal to the release's | `make chain_unchanged`, record 014 |
 | Own scripts | pass | feed points, routed floorplan, SLVT share, chains, scan shift, four-state reset, netlist BIST, STIL pattern, reset path | record 014 (netlist BIST after the fix at `ac91568`) |
 
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
+`ac91568` with an empty HOME in 23 minutes 27 seconds, the three levels side by
+side at four threads each; the ECO level's part took 11 minutes of it.
+
 What stays open for release 1.2: the release run of the three levels from a clean
 clone (next); sign-off's rtl check rests 4 of 37,128 compare points on random
 cycles, not a full proof; no mutant of sign-off's draw lands on the new gates,
