@@ -53,7 +53,8 @@ then adds the gates on that database.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
 `ac91568` with an empty HOME in 23 minutes 27 seconds, the three levels side by
-side at four threads each; the ECO level's part took 11 minutes of it.
+side at four threads each. The ECO level's part alone, beside a sign-off run, took
+11 minutes.
 
 What stays open for release 1.2: the release run of the three levels from a clean
 clone (next); sign-off's rtl check rests 4 of 37,128 compare points on random
