@@ -14,10 +14,12 @@ level ``gien_prs_eco1``; the six-stage part is release 1.1's, unchanged, and
 keeps the earlier rule until its next RTL release.
 
 The ECO level was signed off by the whole sign-off run of record 014 at commit
-``2299959`` (SIGNOFF PASS, 29 checks, nothing pending). The release run is made
-from a clean clone with ``make signoff_levels SIGNOFF_FLAGS=--release``, which
-signs off the five-stage part as released in 1.1, the ECO level and the
-six-stage part (record 015).
+``2299959`` (SIGNOFF PASS, 29 checks, nothing pending). The release run, made
+from a clean clone of commit ``a3b316a`` (tag ``v1.2``) with ``make
+signoff_levels SIGNOFF_FLAGS=--release``, signed off the five-stage part as
+released in 1.1, the ECO level and the six-stage part, each with SIGNOFF PASS
+and its figures equal to the recorded ones; both released parts' routed DEFs
+kept release 1.1's hashes (record 015).
 
 What changed
 ~~~~~~~~~~~~

@@ -144,3 +144,12 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - 850 nets rerouted (bound 1,620)
      - drc 3 of 3 items pass
      - 8,878.5; 408 cells added, 0 removed, resized or moved
+   * - :doc:`015-release-1.2`
+     - ``a3b316a``, clean clone, three levels
+     - whole sign-off runs with ``--release``, SIGNOFF PASS for all three
+     - +9.1, +8.3 and +30.1 (estimates), equal to records 011, 014 and 010
+     - 0
+     - +8.8 for each (FF, estimates)
+     - 0 at the end of global route; ECO as in record 013
+     - drc 3 of 3 items pass for each
+     - record check 21 of 21 figures equal for each level; all three DEFs byte-identical

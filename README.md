@@ -21,12 +21,17 @@ read as 0.
 
 <img src="runs/images/gien_prs_eco1_stage2.png" alt="Stage 2's new ECO cells in magenta between the macro columns" width="480">
 
-**The ECO level `gien_prs_eco1` is signed off** at commit `2299959`: its whole
-sign-off run with `--record` ended in SIGNOFF PASS with 29 checks and nothing
-pending ([runs/014](runs/014-eco1-signoff.rst)). The ECO stage and its figures
-are in [runs/013](runs/013-functional-eco.rst). The release run of all three
-levels from a clean clone is described in [doc/release.rst](doc/release.rst)
-once it has run.
+**Release 1.2, signed off**, commit `a3b316a` (tag `v1.2`), holds the ECO level
+`gien_prs_eco1` as the five-stage part and the six-stage part of release 1.1: a
+clean clone rebuilt the layouts, the two released parts' routed DEFs with the
+hashes of release 1.1 and the ECO's byte for byte as recorded, and `make
+signoff_levels SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for all three
+levels (29, 30 and 29 checks), the figures equal to the recorded ones, and every
+own script passed ([runs/015](runs/015-release-1.2.rst), release notes in
+[doc/release.rst](doc/release.rst)). The ECO level was first signed off at
+commit `2299959` by a whole run with `--record` ([runs/014](runs/014-eco1-signoff.rst));
+the ECO stage and its figures are in [runs/013](runs/013-functional-eco.rst).
+Later commits add only these run records and documents.
 
 The rule, its logic and the bounds on the edit are in the specification's
 "Functional ECO on the five-stage part" section; the interface document gives
@@ -56,8 +61,7 @@ CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
 side at four threads each. The ECO level's part alone, beside a sign-off run, took
 11 minutes.
 
-What stays open for release 1.2: the release run of the three levels from a clean
-clone (next); sign-off's rtl check rests 4 of 37,128 compare points on random
+What stays open for release 1.2: sign-off's rtl check rests 4 of 37,128 compare points on random
 cycles, not a full proof; no mutant of sign-off's draw lands on the new gates,
 whose test is the catch of the bench on the released RTL; the six-stage part
 keeps release 1.1's rule until its next RTL release.
@@ -69,7 +73,7 @@ again with the derivative's changes at commit `58345d4`
 ([runs/011](runs/011-five-stage-rerecord.rst)). The six-stage derivative was
 signed off at commit `fac473e` ([runs/010](runs/010-s6-signoff.rst)).
 
-**Release 1.1, signed off**, commit `e6ad13d` (tag `v1.1`), holds both parts: a
+**Release 1.1, signed off**, commit `e6ad13d` (tag `v1.1`), held both parts before the ECO: a
 clean clone rebuilt both layouts, byte for byte as recorded, and `make
 signoff_levels SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS with 29 checks for
 each part, the figures equal to the recorded ones, and every own script passed
