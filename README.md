@@ -61,10 +61,13 @@ CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
 side at four threads each. The ECO level's part alone, beside a sign-off run, took
 11 minutes.
 
-What stays open for release 1.2: sign-off's rtl check rests 4 of 37,128 compare points on random
-cycles, not a full proof; no mutant of sign-off's draw lands on the new gates,
-whose test is the catch of the bench on the released RTL; the six-stage part
-keeps release 1.1's rule until its next RTL release.
+What stays open for release 1.2: sign-off's rtl check rests 4 of 37,128
+compare points on random cycles, not a full proof; no mutant of sign-off's draw
+lands on the new gates, whose test is the catch of the bench on the released
+RTL; CI takes 23.5 minutes, above its 20-minute aim; the six-stage part keeps
+release 1.1's rule until its next RTL release; and the open items of releases
+1.1 and 1.0 below (first-pass global route overflow, estimates on typical-only
+SRAM views) still hold.
 
 ## Release 1.1
 
