@@ -79,9 +79,10 @@ vt_share_final:
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.def
 
 # Checks of every landing
-# The levels run side by side, each with its own build folder and THREADS threads.
+# The levels run side by side, each with its own build folder and THREADS threads, and six jobs in all
+# let a level's bench checks, flow and early checks overlap.
 ci: tables tables_catches stil_catches power_sources_catches
-	@$(MAKE) --no-print-directory -j 3 -O $(addprefix ci_level_,$(LEVELS))
+	@$(MAKE) --no-print-directory -j 6 -O $(addprefix ci_level_,$(LEVELS))
 
 ci_level_%:
 	@$(MAKE) --no-print-directory ci_level LEVEL=$*
