@@ -58,13 +58,16 @@ then adds the gates on that database.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit
 `ac91568` with an empty HOME in 23 minutes 27 seconds, the three levels side by
-side at four threads each. The ECO level's part alone, beside a sign-off run, took
-11 minutes.
+side at four threads each and three jobs in all. With six jobs, so that a level's
+bench checks, flow and early checks overlap, a clean clone of commit `c10ca4e`
+with the job count raised as commit `620fa87` does passed in 20 minutes 54
+seconds; the early checks' single-threaded timing runs are then the longest
+part.
 
 What stays open for release 1.2: sign-off's rtl check rests 4 of 37,128
 compare points on random cycles, not a full proof; no mutant of sign-off's draw
 lands on the new gates, whose test is the catch of the bench on the released
-RTL; CI takes 23.5 minutes, above its 20-minute aim; the six-stage part keeps
+RTL; CI takes about 21 minutes, just above its 20-minute aim; the six-stage part keeps
 release 1.1's rule until its next RTL release; and the open items of releases
 1.1 and 1.0 below (first-pass global route overflow, estimates on typical-only
 SRAM views) still hold.
