@@ -31,7 +31,8 @@ own script passed ([runs/015](runs/015-release-1.2.rst), release notes in
 [doc/release.rst](doc/release.rst)). The ECO level was first signed off at
 commit `2299959` by a whole run with `--record` ([runs/014](runs/014-eco1-signoff.rst));
 the ECO stage and its figures are in [runs/013](runs/013-functional-eco.rst).
-Later commits add only these run records and documents.
+Later commits add these run records and documents, and raise CI's job count
+(commit `620fa87`), which changes nothing that the sign-off builds.
 
 The rule, its logic and the bounds on the edit are in the specification's
 "Functional ECO on the five-stage part" section; the interface document gives
