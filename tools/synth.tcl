@@ -40,7 +40,8 @@ foreach define $::env(RTL_DEFINES) {
     lappend defines -define $define
 }
 read_rtl -top gien_prs {*}$defines {*}$::env(RTL_FILES)
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The level's functional mode file, which make passes: the released one, or a grade's own
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $::env(SYNTH_SDC)
 
 # Keep the clock gates that the RTL places
 set gates [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*}]

@@ -24,4 +24,4 @@ EQUIV_JOB = tools/equiv.sh
 SIM_CELLS_JOB = $(SIM_RUN) --threads $(THREADS) --build-threads $(THREADS) -nospecify -f $(1) --top $(2)
 
 # The bench in the four-state simulator: $(call BENCH_SIM_JOB,PLUSARGS,DEFINES), with defines as NAME=VALUE
-BENCH_SIM_JOB = poppy sim --threads 1 --build-threads $(THREADS) --timescale 1ns/1ps $(addprefix +define+,$(2)) -f tb/files.f --top gien_prs_tb --seed 1 $(1) +period_ns=0.8333
+BENCH_SIM_JOB = poppy sim --threads 1 --build-threads $(THREADS) --timescale 1ns/1ps $(addprefix +define+,$(2)) -f tb/files.f --top gien_prs_tb --seed 1 $(1) +period_ns=$(CORE_PERIOD_NS)
