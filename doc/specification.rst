@@ -765,3 +765,221 @@ derived before the first ECO run from these counts:
        neighbouring wires while it repairs the new routes
 
 A bound is moved only with a written cause.
+
+1.3 GHz grade of the six-stage part
+-----------------------------------
+
+The grade ``gien_prs_s6_fast`` runs ``core_clk`` at 769.2 ps (1.3 GHz, 1.3 Gpps at
+one packet a cycle) for a switch whose packet pipeline is clocked at 1.3 GHz. It is
+built from the six-stage part's RTL, defines, tables and testbench as released, and
+keeps that part's die, pins, pin order, pin layers, bump map and M8 and M9 mesh,
+so either grade fits the same place in the chip. Every other target stands:
+SS, 0.63 V, 100 C with 5% OCV and hold also at FF, 25 ps and 8 ps of uncertainty,
+the port budgets in absolute time (375 ps in, 330 ps out, 2, 5 and 10 ns), at most
+32% SLVT, 3% IR drop per rail at 1.25 times the workload's power, the scan rules
+and at most 15 cycles of latency. At-speed capture and memory BIST run at
+769.2 ps. ``ring_clk`` (4 ns), ``tap_tck`` (20 ns) and shift (10 ns) are unchanged.
+
+The grade has its own mode files, which set the period and read the released
+clock, interface and crossing files. Synthesis and every repair step of the
+layout work to 769.2 ps, and each stage's log gives the period it repairs to.
+
+Timing budget of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period is 64.1 ps shorter. Uncertainty takes 25 ps, the 5% derate about 37 ps
+of a full-cycle path, and the clock branches about 20 ps. The last figure is 5% of
+the branches' uncommon latency, which does not scale with the period, so a
+register-to-register path has about 687 ps. Every path of the released part loses
+64.1 ps, and every class of path within 64 ps of critical must get faster.
+
+The budget starts from the released six-stage layout as signed off, not from the
+1.2 GHz estimates above. The table below times that layout with the sign-off
+command's own constraints and parasitics at SS (release 1.2's run), once as
+released and once with the period cut to 769.2 ps, and sorts every endpoint within
+200 ps of failing into a class by the names at its ends (``flow/path_classes.tcl``;
+run record 016 has the commands). The flow's own timer reads the same layout about
+8 ps lower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (worst released path)
+     - Released (ps)
+     - At 769.2 ps (ps)
+     - Ends below zero
+     - Plan
+   * - Register to register through the length subtract, room cap and short
+       compare (``out_length[0]`` to stage 1's ``a_field_second_short[0]``)
+     - +29.6
+     - -34.5
+     - 29
+     - LVT, then SLVT, on the subtract and compare cones. Both ends are stage
+       registers, so the macros' early clock gives nothing here.
+   * - Macro read data into the index adders and the key and length selects
+       (stage 2's wide macro to ``a_key[13]``)
+     - +36.6
+     - -27.5
+     - 98
+     - SLVT on the index adders and selects
+   * - Next state and lookup enable to the next stage's macro pins (stage 4's
+       ``a_cand[1][7]`` to stage 5's ``ce_in``)
+     - +36.6
+     - -27.5
+     - 24
+     - LVT or SLVT on compare, pick and enable, and repeaters sized for the fork
+       of about 150 um
+   * - Field select from a registered index (``a_field_index[2][3]`` to
+       ``slice[45]``)
+     - +56.9
+     - -7.2
+     - 2
+     - Index registers cloned where their select-line trees are deep, window
+       registers placed beside the selects, then LVT
+   * - Window bus into the input register's clock gate (``in_valid`` to
+       ``u_gate_input``)
+     - +62.9
+     - -1.2
+     - 1
+     - Gate placed beside ``in_valid``'s pin, LVT or SLVT on the input buffer and
+       the gate. The 375 ps input budget is not changed.
+   * - Other stage logic (``a_length_byte[1]`` to ``out_done``)
+     - +41.9
+     - -22.2
+     - 14
+     - LVT or SLVT on the cone
+   * - Output ports
+     - +111.9
+     - +47.8
+     - 0
+     - none
+   * - Other input ports
+     - +163.9
+     - +99.8
+     - 0
+     - none
+   * - Capture-mode reset bound (``core_rst_n``)
+     - +203.4
+     - +139.2
+     - 0
+     - none
+
+LVT is 22 to 24% faster than RVT at SS, so a cone that is already LVT needs SLVT
+or a layout change to gain more. The macro read paths start at the macros'
+clock-to-output, which is the same at every corner in the typical-only view, so
+SLVT there shortens no hold path.
+
+SLVT share
+~~~~~~~~~~
+
+SLVT goes on the cells of the paths that fail, as repair finds them once the
+clock tree is built, never on whole modules. The same run counts the logic cells
+on the worst path of each endpoint that would fall below a margin at 769.2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Endpoints
+     - Cells on their paths (RVT, LVT)
+     - Share of 67,606 placed cells
+   * - below 0 ps
+     - 168
+     - 1,108 (485, 623)
+     - 1.6%
+   * - below +25 ps
+     - 323
+     - 1,658 (743, 915)
+     - 2.5%
+   * - below +50 ps
+     - 433
+     - 2,307 (1,088, 1,219)
+     - 3.4%
+
+The new layout's paths differ from the released ones, and repair also swaps the
+side inputs of the cells it speeds up, so the budget allows three times the
++50 ps count: about 7,000 SLVT cells, 10% of the placed cells. The 32% ceiling
+(about 21,600 cells) leaves a margin of about 22 points, which also covers the
+field selects (about 24,000 cells in all) should their paths need more than the
+clones and placement give. The share is measured by ``make vt_share`` after
+placement and ``make vt_share_final`` on the final layout.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade's layout carries spare cells for metal-only changes. A cluster holds ten
+cells, chosen for the fixes that the block's history and its control paths make
+likely:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Vt
+     - For
+   * - ``TIELOx1``
+     - RVT
+     - ties every input of its cluster
+   * - ``TIEHIx1``
+     - RVT
+     - a changed constant
+   * - two ``NAND2x1``, two ``NOR2x1``, one ``INVx2``, one ``AND2x2``
+     - LVT
+     - a gate on a control or error path, such as the ECO of release 1.2
+   * - ``AO22x1``
+     - LVT
+     - a two-way select or a gated merge
+   * - ``BUFx4``
+     - RVT
+     - a delay or drive fix, with RVT as the slow flavour for hold
+
+The logic gates are LVT because the grade's paths are mostly LVT and a metal-only
+change can't change a cell's implant later. There is no spare flop, since a fix
+that needs a state bit also needs the scan chain and the clock tree to change.
+
+The clusters stand on a regular grid over the logic bands: one column in the middle
+of each of the eight bands (the ingress and output edge bands and the six stage
+bands) and nine rows 17 um apart, none over a macro or its halo. Every cell of a
+band then lies within about 13 um across and 9 um along the band of a cluster, so a
+fix adds at most about 25 um of wire. Seventy-two clusters hold 720 cells, about
+1% of the placed cells. Their inputs are tied to the cluster's ``TIELOx1`` and
+their outputs are left open. Spare instances are named ``spare_*``, are counted
+apart from the logic in every cell figure, and are listed by name in the sign-off
+configuration, with the reason, where a check would otherwise take their tied
+inputs or open outputs for a fault.
+
+Power and IR drop of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros count 5 mW and 3 mW at full read rate at 1.2 GHz, an energy per read,
+so 5.42 mW and 3.25 mW at 1.3 GHz. The 256 x 128 macro's Liberty gives 2.69 pJ a
+cycle and 0.13 mW of leakage, 3.63 mW at 1.3 GHz, so 1.80 mW is added to each. The
+256 x 64 macro's Liberty already exceeds 3.25 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Six-stage at 833.3 ps (mW)
+     - Grade at 769.2 ps, expected (mW)
+     - Basis
+   * - Macros
+     - 50.8
+     - 55.1
+     - six 256 x 128 at 5.43, six 256 x 64 at their Liberty scaled by 1.083
+   * - Other dynamic power
+     - 42.3
+     - 45.8
+     - scaled by 833.3 / 769.2
+   * - Leakage at SS
+     - 1.7
+     - 1.9
+     - up to 7,000 SLVT cells at about 33 nW more each
+   * - Total
+     - 94.9
+     - 102.8
+     -
+
+Static drop follows the current, so the six-stage part's measured 8.4 mV (1.33%)
+becomes about 9.1 mV (1.44%) on VDD, against 15.1 mV (2.4%). Each of the nine
+bumps of a net carries about 18 mA instead of 17 mA.
