@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tests/eco_bench.mk
+include tests/spares.mk
 
 .DEFAULT_GOAL := flow
 
@@ -16,13 +17,15 @@ SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: ci ci_level bench bench_sim latency_catches overrun_catches fail_bits_catches tables tables_catches early equiv \
         equiv_catches signoff signoff_levels own_checks final_floorplan final_floorplan_catches power_sources power_sources_catches reset_path
-# The ECO level follows the five-stage part, whose routed database it starts from
-LEVELS := gien_prs gien_prs_eco1 gien_prs_s6
+# The ECO level follows the five-stage part, whose routed database it starts from, and the 1.3 GHz grade
+# follows the six-stage part, whose routed DEF holds its footprint
+LEVELS := gien_prs gien_prs_eco1 gien_prs_s6 gien_prs_s6_fast
 
 # Whole level from a clean checkout: layout to GDS, the sign-off command and the project's own scripts.
 # Every part runs even when an earlier one fails, and the target fails if any did.
-# An ECO level also needs its patched copy and that copy's netlist, the equivalence reference.
-signoff: layout $(if $(ECO_LEVEL),eco_sources $(SYNTH_DIR)/gien_prs.v)
+# An ECO level also needs its patched copy and that copy's netlist, the equivalence reference, and the grade
+# the six-stage part's routed DEF, checked against its hash.
+signoff: layout $(if $(ECO_LEVEL),eco_sources $(SYNTH_DIR)/gien_prs.v) $(if $(GRADE_LEVEL),start_db)
 	@status=0; \
 	$(MAKE) --no-print-directory reset_path || status=1; \
 	$(SIGNOFF) || status=1; \
@@ -89,10 +92,15 @@ ci_level_%:
 
 # The broken-netlist catch needs one level only.
 # An ECO level places nothing in CI: its patches, bench and catches, and its synthesized netlist's constraints.
-ifeq ($(ECO_LEVEL),)
-ci_level: latency_catches overrun_catches fail_bits_catches bench ci_flow final_floorplan_catches equiv early $(if $(filter gien_prs,$(LEVEL)),equiv_catches)
-else
+# The 1.3 GHz grade has the six-stage part's RTL, bench and tables, so their coverage, mutants and bench
+# catches run once, at gien_prs_s6. The grade runs its own bench at 769.2 ps, its flow through placement
+# with the floorplan, Vt and spare checks, equivalence and the early checks.
+ifneq ($(ECO_LEVEL),)
 ci_level: eco_patch_catches eco_bench_catches bench early
+else ifneq ($(GRADE_LEVEL),)
+ci_level: bench check_floorplan vt_share flow_guards_catch spares_catches equiv early
+else
+ci_level: latency_catches overrun_catches fail_bits_catches bench ci_flow final_floorplan_catches equiv early $(if $(filter gien_prs,$(LEVEL)),equiv_catches)
 endif
 
 # Compare the images that the table compiler wrote into $(1) with those committed in $(2), below the title line
@@ -196,8 +204,9 @@ fail_bits_catches:
 	else echo "FAIL: the bench passed swapped fail bits"; tail -3 $(FAULT_BAD_DIR)/run.log; exit 1; fi
 
 # Bench, coverage and mutants, design and lock through sign-off
+BENCH_CHECKS := lock,design,bench$(if $(GRADE_LEVEL),,$(comma)coverage$(comma)mutants)
 bench: $(if $(ECO_LEVEL),eco_sources)
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed design in every mode
 # An ECO level's constraints on its synthesized netlist, since CI does not place it
@@ -245,7 +254,7 @@ $(CELL_MODELS): tests/netlist_cells.py tests/models/tap_flops.v
 # The STIL file for a netlist other than the final one, as in
 # make scan_shift TEST_NETLIST=build/flow/7_detail_place.v TEST_STIL=build/tests/placed.stil
 $(filter-out $(VIEWS_DIR)/gien_prs.stil,$(TEST_STIL)): $(TEST_NETLIST) $(TEST_CHAINS) $(STIL_SOURCES)
-	python3 scripts/write_stil.py --netlist $(TEST_NETLIST) --chains $(TEST_CHAINS) $(LEVEL_DEFINES) --out $@
+	python3 scripts/write_stil.py --netlist $(TEST_NETLIST) --chains $(TEST_CHAINS) $(LEVEL_DEFINES) --constraints $(MODE_DIR) --out $@
 
 # Shift a pattern through every chain of the STIL file and check each cell in its order
 scan_shift: $(CELL_MODELS) $(TEST_STIL)

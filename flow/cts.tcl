@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/clock_report.tcl
+source flow/path_classes.tcl
 
 read_scene_libraries
 read_db $build/7_detail_place.odb
@@ -267,6 +268,9 @@ report_clock_arrivals $build/8_cts.clock.rpt
 report_corner_classes $build/8_cts.before_repair.rpt
 
 # Repair setup and hold in both modes at both corners
+if {$slvt_after_tree} {
+    unset_dont_use *_SL
+}
 repair_design -case_ports
 repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
 detailed_placement
@@ -275,6 +279,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_arrivals $build/8_cts.clock.rpt
 report_corner_classes $build/8_cts.timing.rpt
+report_path_class_table $build/8_cts.classes.rpt "clock tree, func at SS" func_SS
 report_design_area
 
 write_db $build/8_cts.odb

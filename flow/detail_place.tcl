@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/report.tcl
+source flow/path_classes.tcl
 open_stage $build/6_scan_stitch.odb
 
 # Buffer the scan enable and the nets that stitching lengthened
@@ -17,6 +18,7 @@ check_supplies 1
 estimate_parasitics -placement
 report_path_classes $build/7_detail_place.timing.rpt
 report_vt_mix $build/7_detail_place.vt.rpt
+report_path_class_table $build/7_detail_place.classes.rpt "placed, func at SS, ideal clocks"
 puts "Timing: worst setup slack [format %.1f [sta::worst_slack -max]] ps, total [format %.1f [sta::total_negative_slack -max]] ps"
 
 write_db $build/7_detail_place.odb

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/clock_report.tcl
+source flow/path_classes.tcl
 open_clocked_stage $build/10_detail_route.odb [list read_routed_parasitics $build/11_eco.before.spef]
 report_corner_classes $build/11_eco.before.rpt
 
@@ -53,4 +54,5 @@ read_routed_parasitics $build/final.spef
 report_limit_violations $build/11_eco.limits.rpt
 report_clock_arrivals $build/11_eco.clock.rpt
 report_corner_classes $build/11_eco.timing.rpt
+report_path_class_table $build/11_eco.classes.rpt "final, extracted, func at SS" func_SS
 report_design_area

@@ -6,9 +6,13 @@ SHELL := bash
 # The five-stage part builds in build/ and the six-stage derivative in build/s6/. Each level's design
 # file gives its RTL defines, and the flow settings give each its own outline. The functional ECO on the
 # five-stage part, gien_prs_eco1, builds in build/eco1/ from the patched copy of the RTL and bench in
-# build/eco1/src/, and starts from the five-stage part's routed database in build/flow/.
+# build/eco1/src/, and starts from the five-stage part's routed database in build/flow/. The six-stage
+# part's 1.3 GHz grade, gien_prs_s6_fast, builds in build/s6_fast/ from the released RTL with its own mode
+# files in constraints/gien_prs_s6_fast/, and is checked against the six-stage part's routed database.
 LEVEL ?= gien_prs
 ECO_LEVEL :=
+GRADE_LEVEL :=
+MODE_DIR := constraints
 ifeq ($(LEVEL),gien_prs)
 BUILD := build
 DESIGN_JSON := design.json
@@ -19,22 +23,30 @@ else ifeq ($(LEVEL),gien_prs_eco1)
 BUILD := build/eco1
 DESIGN_JSON := designs/gien_prs_eco1.json
 ECO_LEVEL := gien_prs_eco1
+else ifeq ($(LEVEL),gien_prs_s6_fast)
+BUILD := build/s6_fast
+DESIGN_JSON := designs/gien_prs_s6_fast.json
+GRADE_LEVEL := gien_prs_s6_fast
+MODE_DIR := constraints/gien_prs_s6_fast
 else
-$(error LEVEL is $(LEVEL), expected gien_prs, gien_prs_s6 or gien_prs_eco1)
+$(error LEVEL is $(LEVEL), expected gien_prs, gien_prs_s6, gien_prs_eco1 or gien_prs_s6_fast)
 endif
 RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines') or []))")
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 # Placer seed for congestion studies only, each in a build folder of its own (BUILD=build/s6_seed2)
 PLACE_SEED ?=
-export LEVEL DESIGN_JSON RTL_DEFINES SYNTH_DIR FLOW_DIR THREADS FLOW_HOME PLACE_SEED
+# The functional mode file that synthesis reads, and core_clk's period for the bench
+SYNTH_SDC := $(MODE_DIR)/func.sdc
+CORE_PERIOD_NS := $(shell python3 -c "import json; print([c['period_ns'] for c in json.load(open('$(DESIGN_JSON)'))['clocks'] if c['port'] == 'core_clk'][0])")
+export LEVEL DESIGN_JSON RTL_DEFINES SYNTH_DIR FLOW_DIR THREADS FLOW_HOME PLACE_SEED SYNTH_SDC
 
 # The RTL and bench that a level builds and simulates: rtl/ and tb/ as released, or the ECO's patched copy
 SOURCE_ROOT := $(if $(ECO_LEVEL),$(BUILD)/src,.)
 RELEASED_RTL := rtl/prs_pkg.sv $(filter-out rtl/prs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES := $(if $(ECO_LEVEL),$(addprefix $(SOURCE_ROOT)/,$(RELEASED_RTL)),$(RELEASED_RTL))
-FLOW_SDC := constraints/func.sdc constraints/clocks.sdc constraints/interfaces.sdc constraints/ring_crossings.sdc
-FLOW_COMMON := flow/settings.tcl flow/checks.tcl
+FLOW_SDC := $(MODE_DIR)/func.sdc constraints/clocks.sdc constraints/interfaces.sdc constraints/ring_crossings.sdc
+FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/path_classes.tcl
 export RTL_FILES
 
 # A stage runs again only when the content of its inputs changes. Each stage's .sum holds the sums of
@@ -49,7 +61,7 @@ endef
 define run_stage
 	@echo "Running $(1)"
 	@$(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }
-	@grep -h "^\(Outline\|Columns\|Bumps\|Scan\|Constraints\|Macros\|Supplies\|Timing\|ECO\): " $(FLOW_DIR)/$(2).log || true
+	@grep -h "^\(Outline\|Columns\|Bumps\|Scan\|Constraints\|Macros\|Supplies\|Timing\|ECO\|Placement\|Spares\|Classes\): " $(FLOW_DIR)/$(2).log || true
 endef
 
 .PHONY: FORCE synth floorplan pdn taps scan_swap place stitch detail_place picture flow ci_flow \
@@ -100,7 +112,7 @@ $(FLOW_DIR)/4_scan_swap.sum: $(FLOW_DIR)/3_taps.odb flow/scan_swap.tcl flow/netl
 $(FLOW_DIR)/4_scan_swap.odb: $(FLOW_DIR)/4_scan_swap.sum
 	$(call run_stage,scan_swap,4_scan_swap)
 
-$(FLOW_DIR)/5_global_place.sum: $(FLOW_DIR)/4_scan_swap.odb flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) FORCE
+$(FLOW_DIR)/5_global_place.sum: $(FLOW_DIR)/4_scan_swap.odb flow/place.tcl $(if $(GRADE_LEVEL),flow/spares.tcl) $(FLOW_COMMON) $(FLOW_SDC) FORCE
 	$(content_sum)
 $(FLOW_DIR)/5_global_place.odb: $(FLOW_DIR)/5_global_place.sum
 	$(call run_stage,place,5_global_place)
@@ -149,7 +161,7 @@ flow_guards_catch: $(FLOW_DIR)/6_scan_stitch.odb
 # Global and detailed routing may take more threads than the other stages (make ROUTE_THREADS=8).
 ROUTE_THREADS ?= $(THREADS)
 PYTHON_EXE ?= python3
-FLOW_CLOCKED := flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_SDC)
+FLOW_CLOCKED := flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_SDC) $(if $(GRADE_LEVEL),$(MODE_DIR)/shift.sdc)
 
 .PHONY: cts global_route detail_route eco gds routed_picture congestion_picture layout
 
@@ -227,6 +239,25 @@ $(FLOW_DIR)/12_functional_eco.odb: THREADS := $(ROUTE_THREADS)
 $(FLOW_DIR)/12_functional_eco.odb: $(FLOW_DIR)/12_functional_eco.sum
 	@cp $(ECO_START)/scan_chains.tsv $(ECO_START)/scan_cells.tsv $(ECO_START)/power_sources.toml $(FLOW_DIR)/
 	$(call run_stage,functional_eco,12_functional_eco)
+endif
+
+# The 1.3 GHz grade's footprint is checked against the six-stage part's routed DEF of releases 1.1 and 1.2.
+# make rebuilds that database with the frozen scripts at the thread count that built it, and fails unless
+# its DEF has the SHA-256 committed beside the grade's design file.
+GRADE_START := build/s6/flow
+GRADE_START_HASH := designs/$(GRADE_LEVEL).start_def.sha256
+
+.PHONY: start_db
+
+start_db: $(FLOW_DIR)/start_db.sha256
+
+ifneq ($(GRADE_LEVEL),)
+$(FLOW_DIR)/start_db.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@$(MAKE) --no-print-directory LEVEL=gien_prs_s6 THREADS=$(RELEASE_THREADS) ROUTE_THREADS=$(RELEASE_THREADS) eco
+	@scripts/check_release_hash.sh $(GRADE_START)/final.def $(GRADE_START_HASH)
+	@sha256sum $(GRADE_START)/final.def > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endif
 
 # Picture of the new cells in one stage's band
@@ -319,7 +350,7 @@ $(VIEWS_DIR)/gien_prs.v: $(FLOW_DIR)/final.odb
 
 # Each mode's constraints at each corner as plain SDC, with the reference pin that the sign-off
 # command's helper finds at that corner written in place of the helper
-$(VIEWS_DIR)/%.sdc: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/gien_prs.spef $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl \
+$(VIEWS_DIR)/%.sdc: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/gien_prs.spef $(sort $(wildcard constraints/*.sdc $(MODE_DIR)/*.sdc)) flow/handoff_sdc.tcl \
         flow/clock_report.tcl $(FLOW_COMMON)
 	@echo "Writing the plain $* constraints"
 	@HANDOFF_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -327,7 +358,7 @@ $(VIEWS_DIR)/%.sdc: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/gien_prs.spef $(wildcard 
 	@grep -h "^Handoff: .* from " $(FLOW_DIR)/handoff_sdc_$*.log
 
 # Read each plain file back without the helper, in a session of its own, beside the signed-off constraints
-$(FLOW_DIR)/handoff_%.rpt: $(VIEWS_DIR)/%.sdc $(wildcard constraints/*.sdc) flow/handoff_check.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/handoff_%.rpt: $(VIEWS_DIR)/%.sdc $(sort $(wildcard constraints/*.sdc $(MODE_DIR)/*.sdc)) flow/handoff_check.tcl $(FLOW_COMMON)
 	@echo "Comparing the plain $* constraints with the signed-off ones"
 	@HANDOFF_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	    $(PNR_RUN) flow/handoff_check.tcl > $(FLOW_DIR)/handoff_check_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/handoff_check_$*.log; exit 1; }
@@ -381,10 +412,11 @@ $(VIEWS_DIR)/scan_chains.def $(VIEWS_DIR)/scan_chains.rpt &: $(FLOW_DIR)/final.o
 
 # Scan chains, shift and capture procedures and the TAP sequences in STIL, checked against the netlist
 STIL_SOURCES := scripts/write_stil.py scripts/stil.py rtl/prs_pkg.sv rtl/prs_tap.sv rtl/prs_mbist.sv \
-    constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc
+    $(MODE_DIR)/shift.sdc $(MODE_DIR)/capture.sdc $(MODE_DIR)/mbist.sdc
 $(VIEWS_DIR)/gien_prs.stil: $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.tsv $(STIL_SOURCES)
 	@mkdir -p $(dir $@)
-	python3 scripts/write_stil.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.tsv --out $@
+	python3 scripts/write_stil.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.tsv \
+	    --constraints $(MODE_DIR) --out $@
 
 # Routed picture below the supply mesh, small enough to commit
 routed_lower_picture: $(FLOW_DIR)/gien_prs_routed_lower.png

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/clock_report.tcl
+source flow/path_classes.tcl
 open_clocked_stage $build/8_cts.odb {estimate_parasitics -placement}
 
 # Route on the gcell grid
@@ -33,6 +34,7 @@ check_placement -verbose
 report_limit_violations $build/9_global_route.limits.rpt
 report_clock_arrivals $build/9_global_route.clock.rpt
 report_corner_classes $build/9_global_route.timing.rpt
+report_path_class_table $build/9_global_route.classes.rpt "global routes, func at SS" func_SS
 report_design_area
 
 write_db $build/9_global_route.odb

@@ -6,7 +6,7 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(VIEW_CORNER)
 set plain_sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$views/${mode}_$corner.sdc"}]
 set report_file [expr {[info exists ::env(HANDOFF_REPORT)] ? $::env(HANDOFF_REPORT) : "$build/handoff_${mode}_$corner.rpt"}]
-set signed_sdc constraints/$mode.sdc
+set signed_sdc [mode_sdc $mode]
 set spef $views/gien_prs.spef
 set bar 0.1
 file delete $report_file

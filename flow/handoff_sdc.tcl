@@ -5,7 +5,7 @@ source flow/clock_report.tcl
 set views $::env(VIEWS_DIR)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(VIEW_CORNER)
-set source_sdc constraints/$mode.sdc
+set source_sdc [mode_sdc $mode]
 set spef $views/gien_prs.spef
 
 # Copy a constraints file with the project files that it sources written in place

@@ -18,7 +18,7 @@ if {[file exists $build/$stage.spef]} {
     set wires "placement estimates"
 }
 set ::clock_tree_built [expr {$stage ni {6_scan_stitch 7_detail_place}}]
-read_constraints constraints/capture.sdc
+read_constraints [mode_sdc capture]
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -3,7 +3,22 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FLOW_DIR)
 set synth_netlist $::env(SYNTH_DIR)/gien_prs.v
-set flow_sdc constraints/func.sdc
+
+# Mode files
+# A level with a folder of its own here reads every mode from it; the others read the released files in
+# constraints/. The 1.3 GHz grade's folder sets core_clk to 769.2 ps in func, capture and mbist.
+array set mode_dirs {
+    gien_prs_s6_fast constraints/gien_prs_s6_fast
+}
+set mode_dir constraints
+if {[info exists mode_dirs($::env(LEVEL))]} {
+    set mode_dir $mode_dirs($::env(LEVEL))
+}
+proc mode_sdc {mode} {
+    global mode_dir
+    return $mode_dir/$mode.sdc
+}
+set flow_sdc [mode_sdc func]
 
 set_thread_count $::env(THREADS)
 
@@ -27,18 +42,24 @@ foreach vt {RVT LVT SLVT} {
 lappend liberty_files $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
 
 # Cells barred from layout
-# SLVT is kept back for the paths that still fail once the clock tree is built.
+# SLVT is kept back for the paths that still fail once the clock tree is built. The released levels bar it
+# throughout; a level listed in slvt_levels may take it from the clock tree on, where repair reads the
+# paths with the built tree.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICG*}
+set slvt_levels {gien_prs_s6_fast}
+set slvt_after_tree [expr {$::env(LEVEL) in $slvt_levels}]
 
 # Floorplan
 set utilization 0.47
 set core_margin 1.08
 # Each level's outline was fixed at its first synthesis from 47% of the synthesized area. The five-stage
 # part has 517 rows of 5210 sites, a core of 281.34 x 139.59 um and a die of 283.50 x 141.75 um. The
-# six-stage part has 569 rows of 5730 sites, a core of 309.42 x 153.63 um and a die of 311.58 x 155.79 um.
+# six-stage part has 569 rows of 5730 sites, a core of 309.42 x 153.63 um and a die of 311.58 x 155.79 um,
+# which its 1.3 GHz grade keeps.
 array set outlines {
     gien_prs    {517 5210}
     gien_prs_s6 {569 5730}
+    gien_prs_s6_fast {569 5730}
 }
 set outline_rows {}
 set outline_sites {}
@@ -69,6 +90,40 @@ set tap_distance 25
 
 # Placement
 set place_density 0.60
+# A level may pull a clock gate and its enable gate to the input pin that enables it, for an input path
+# that the gate's early clock leaves short. The 1.3 GHz grade does so for the input register's gate.
+array set gates_at_pins {
+    gien_prs_s6_fast {in_valid u_ingress.u_gate_input.u_icg}
+}
+set gate_at_pin {}
+if {[info exists gates_at_pins($::env(LEVEL))]} {
+    set gate_at_pin $gates_at_pins($::env(LEVEL))
+}
+
+# Spare cells
+# A grid gives its first point, pitch and macro clearance in um, and the count of clusters left once the
+# points over macro columns are dropped. The specification's "Spare cells" section derives the grade's.
+array set spare_grids {
+    gien_prs_s6_fast {origin {3.986 16.443} pitch {15.714 30.726} clearance 3.0 clusters 70}
+}
+array set spare_mixes {
+    gien_prs_s6_fast {
+        tielo TIELOx1_ASAP7_75t_R 1
+        tiehi TIEHIx1_ASAP7_75t_R 1
+        nand NAND2x1_ASAP7_75t_L 2
+        nor NOR2x1_ASAP7_75t_L 2
+        inv INVx2_ASAP7_75t_L 1
+        and AND2x2_ASAP7_75t_L 1
+        ao AO22x1_ASAP7_75t_L 1
+        buf BUFx4_ASAP7_75t_R 1
+    }
+}
+set spare_grid {}
+set spare_mix {}
+if {[info exists spare_grids($::env(LEVEL))]} {
+    set spare_grid $spare_grids($::env(LEVEL))
+    set spare_mix $spare_mixes($::env(LEVEL))
+}
 
 # Scan
 set scan_chains 16
@@ -101,11 +156,17 @@ proc set_layout_parasitics {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Say which constraints a stage repairs to, with core_clk's period
+proc report_constraints {files} {
+    puts [format "Constraints: %s, core_clk at %.1f ps" [join $files {, }] [get_property [get_clocks core_clk] period]]
+}
+
 proc open_stage {db} {
     global flow_sdc dont_use_cells signal_layers clock_layers
     read_libraries
     read_db $db
     read_constraints $flow_sdc
+    report_constraints $flow_sdc
     set_layout_parasitics
     set_dont_use $dont_use_cells
     set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -153,23 +214,29 @@ proc read_scene_libraries {} {
 # find once ::clock_tree_built is set and the wires are timed.
 proc read_mode_constraints {} {
     global modes
+    set files {}
     foreach mode $modes {
         set_mode $mode
-        read_constraints constraints/$mode.sdc
+        read_constraints [mode_sdc $mode]
+        lappend files [mode_sdc $mode]
         if {[info exists ::clock_tree_built] && $::clock_tree_built} {
             set_propagated_clock [all_clocks]
         }
     }
     set_mode [lindex $modes 0]
+    report_constraints $files
 }
 
 # Open a stage behind the clock tree, with its parasitics given as a command
 proc open_clocked_stage {db parasitics} {
-    global dont_use_cells signal_layers clock_layers
+    global dont_use_cells signal_layers clock_layers slvt_after_tree
     read_scene_libraries
     read_db $db
     set_layout_parasitics
     set_dont_use $dont_use_cells
+    if {$slvt_after_tree} {
+        unset_dont_use *_SL
+    }
     set_routing_layers -signal $signal_layers -clock $clock_layers
     {*}$parasitics
     set ::clock_tree_built 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed Gien-PRS layout."""
+"""Floorplan, scan and spare cell check of a placed Gien-PRS layout."""
 
 import argparse
 import csv
@@ -13,6 +13,8 @@ NARROW = "fakeram_256x64"
 TOP_SIGNAL_LAYER = 7
 UTILIZATION_TOLERANCE = 2.0
 ASPECT_TOLERANCE = 0.005
+# Largest distance in x or y of a spare cell's centre from its cluster's grid point, in um
+SPARE_TOLERANCE = 5.0
 PIN_SIDES = [
     (r"in_", "west"),
     (r"out_", "east"),
@@ -329,6 +331,206 @@ def check_chains(report, design, sizes, settings, chains_path, cells_path):
                  (f": {', '.join(bad_tails)}" if bad_tails else ""))
 
 
+def tcl_words(text):
+    """Split a Tcl list into its words, each without its outer braces."""
+    words = []
+    depth = 0
+    word = None
+    for char in text:
+        if depth == 0 and char.isspace():
+            if word is not None:
+                words.append(word)
+                word = None
+            continue
+        if char == "{":
+            depth += 1
+            if depth == 1 and word is None:
+                word = ""
+                continue
+        elif char == "}":
+            depth -= 1
+            if depth == 0:
+                words.append(word)
+                word = None
+                continue
+        word = (word or "") + char
+    if word is not None:
+        words.append(word)
+    return words
+
+
+def read_settings_array(path, name):
+    """The entries of `array set NAME {...}` in the settings, each value as its Tcl list text."""
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(rf"^array set {name} \{{", text, re.M)
+    if not match:
+        return {}
+    depth = 0
+    for end in range(match.end() - 1, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    words = tcl_words(text[match.end():end])
+    return dict(zip(words[0::2], words[1::2]))
+
+
+def read_spare_settings(path, level):
+    """The level's spare grid and cluster mix, or None for a level without spare cells."""
+    grids = read_settings_array(path, "spare_grids")
+    if level not in grids:
+        return None
+    words = tcl_words(grids[level])
+    grid = dict(zip(words[0::2], words[1::2]))
+    mix = tcl_words(read_settings_array(path, "spare_mixes")[level])
+    return {
+        "origin": [float(value) for value in tcl_words(grid["origin"])],
+        "pitch": [float(value) for value in tcl_words(grid["pitch"])],
+        "clearance": float(grid["clearance"]),
+        "clusters": int(grid["clusters"]),
+        "mix": [(kind, master, int(count)) for kind, master, count in zip(mix[0::3], mix[1::3], mix[2::3])],
+    }
+
+
+def read_lef_inputs(paths, masters):
+    """The signal input pins of each of the given masters."""
+    inputs = {master: set() for master in masters}
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"] and len(words) == 2:
+                    macro = words[1] if words[1] in masters else None
+                elif macro and words[:1] == ["PIN"]:
+                    pin = words[1]
+                elif macro and pin and words[:2] == ["DIRECTION", "INPUT"]:
+                    inputs[macro].add(pin)
+                elif macro and words[:1] == ["USE"] and words[1].rstrip(";") in ("POWER", "GROUND"):
+                    inputs[macro].discard(pin)
+                elif macro and words[:1] == ["END"] and len(words) > 1 and words[1] in (pin, macro):
+                    pin = None
+    return inputs
+
+
+def read_spare_nets(path):
+    """The nets of the DEF that reach a spare cell, each with its (instance, pin) connections."""
+    with open(path) as handle:
+        text = handle.read()
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            if "spare_" not in entry:
+                continue
+            name = re.search(r"-\s+(\S+)", entry)
+            if name:
+                head = entry.split("+")[0]
+                nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[name.end():])
+    return nets
+
+
+def spare_points(spares, macro_boxes, halo, core):
+    """The grid points clear of the macros, by column and row, as the flow's spare_points finds them."""
+    (x0, y0), (pitch_x, pitch_y) = spares["origin"], spares["pitch"]
+    left, bottom, right, top = core
+    reach = halo + spares["clearance"]
+    points = {}
+    column = 0
+    while x0 + column * pitch_x < right:
+        x = x0 + column * pitch_x
+        row = 0
+        while y0 + row * pitch_y < top:
+            y = y0 + row * pitch_y
+            if x > left and y > bottom and not any(
+                    box[0] - reach < x < box[2] + reach and box[1] - reach < y < box[3] + reach for box in macro_boxes):
+                points[(column, row)] = (x, y)
+            row += 1
+        column += 1
+    return points
+
+
+def check_spares(report, design, sizes, settings, spares, macro_boxes, core, lefs, def_path):
+    halo = float(settings["macro_halo"])
+    points = spare_points(spares, macro_boxes, halo, core)
+    size = sum(count for _, _, count in spares["mix"])
+    pitch_x, pitch_y = spares["pitch"]
+    report.check(len(points) == spares["clusters"],
+                 f"the spare grid of {pitch_x:.3f} x {pitch_y:.3f} um has {len(points)} points clear of the macros, "
+                 f"{spares['clusters']} wanted")
+
+    # Count the spare cells and match each to its cluster's mix
+    found = {name: entry for name, entry in design["components"].items() if name.startswith("spare_")}
+    wanted = len(points) * size
+    report.check(len(found) == wanted, f"{len(found)} spare cells, {wanted} wanted in {len(points)} clusters of {size}")
+    expected = {}
+    for (column, row), point in points.items():
+        for kind, master, count in spares["mix"]:
+            for n in range(count):
+                expected[f"spare_{column}_{row}_{kind}{n}"] = (master, point, f"spare_{column}_{row}_low")
+    missing = [f"{name} ({master})" for name, (master, _, _) in sorted(expected.items()) if name not in found]
+    wrong = [f"{name} is {found[name][0]}, not {master}" for name, (master, _, _) in sorted(expected.items())
+             if name in found and found[name][0] != master]
+    stray = sorted(name for name in found if name not in expected)
+    faults = [f"{len(missing)} missing, such as {missing[0]}"] if missing else []
+    faults += [f"{len(wrong)} of another master, such as {wrong[0]}"] if wrong else []
+    faults += [f"{len(stray)} on no grid point, such as {stray[0]}"] if stray else []
+    mix = ", ".join(f"{count} {master}" for _, master, count in spares["mix"])
+    report.check(not faults, f"every cluster has its {size} cells, {mix}" + (": " + "; ".join(faults) if faults else ""))
+
+    # Measure each cell's centre from its grid point and look for cells on a macro's halo
+    worst = 0.0
+    off = []
+    covered = []
+    for name, (master, point, _) in sorted(expected.items()):
+        entry = found.get(name)
+        if entry is None or entry[2] is None or entry[0] not in sizes:
+            continue
+        width, height = sizes[entry[0]]
+        x, y = entry[2], entry[3]
+        distance = max(abs(x + width / 2.0 - point[0]), abs(y + height / 2.0 - point[1]))
+        worst = max(worst, distance)
+        if distance > SPARE_TOLERANCE:
+            off.append(f"{name} ({distance:.1f} um)")
+        if any(x < box[2] + halo and x + width > box[0] - halo and y < box[3] + halo and y + height > box[1] - halo
+               for box in macro_boxes):
+            covered.append(name)
+    report.check(not off, f"spare cells at most {worst:.1f} um from their grid points in x and y, "
+                 f"limit {SPARE_TOLERANCE} um" + (f": {len(off)} over, such as {off[0]}" if off else ""))
+    report.check(not covered, f"no spare cell over a macro or its {halo} um halo" +
+                 (f": {len(covered)}, such as {covered[0]}" if covered else ""))
+
+    # Check that the cluster's TIELO ties every spare input and that every other output is open
+    inputs = read_lef_inputs(lefs, {master for _, master, _ in spares["mix"]})
+    nets = read_spare_nets(def_path)
+    pin_nets = {}
+    cell_pins = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            pin_nets[(instance, pin)] = net
+            cell_pins.setdefault(instance, []).append((pin, net))
+    untied = []
+    driven = []
+    for name, (master, _, low) in sorted(expected.items()):
+        if name not in found:
+            continue
+        if name.endswith("_tielo0"):
+            if pin_nets.get((name, "L")) != low:
+                untied.append(f"{low} is not driven by {name}")
+            continue
+        for pin in sorted(inputs[master]):
+            net = pin_nets.get((name, pin))
+            if net != low:
+                untied.append(f"{name}/{pin} on {net or 'no net'}")
+        for pin, net in cell_pins.get(name, []):
+            if pin not in inputs[master] and len(nets[net]) > 1:
+                driven.append(f"{name}/{pin} drives {net}")
+    report.check(not untied, "every spare input on its cluster's TIELO net" +
+                 (f": {len(untied)} not, such as {untied[0]}" if untied else ""))
+    report.check(not driven, "every other spare output open" +
+                 (f": {len(driven)} not, such as {driven[0]}" if driven else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -337,12 +539,17 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--routed", action="store_true", help="the layout is routed, with its tree and repair")
     parser.add_argument("--lef", nargs="*")
+    parser.add_argument("--level", default=os.environ.get("LEVEL"),
+                        help="the level, whose spare cells the settings may give; $LEVEL by default")
     args = parser.parse_args()
+    if not args.level:
+        parser.error("give the level with --level or LEVEL, since the settings key spare cells by level")
 
     lefs = args.lef or sorted(glob.glob(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef/*.lef")))
     print(f"Reading {len(lefs)} LEF files, {args.def_path} and {args.chains}")
     sizes, blocks = read_lef_sizes(lefs)
     settings = read_settings(args.settings)
+    spares = read_spare_settings(args.settings, args.level)
     design = read_def(args.def_path)
     print(f"Checking {len(design['components'])} components and {len(design['pins'])} pins")
 
@@ -354,6 +561,8 @@ def main():
         pin_layers = check_pins(report, design, macro_boxes)
         check_layers(report, design, settings, pin_layers, args.routed)
     check_chains(report, design, sizes, settings, args.chains, args.cells)
+    if spares and core:
+        check_spares(report, design, sizes, settings, spares, macro_boxes, core, lefs, args.def_path)
 
     if report.failures:
         print(f"Floorplan check: {report.failures} failures")

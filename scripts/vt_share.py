@@ -9,13 +9,13 @@ SLVT_CEILING = 32.0
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 
 
-def masters(path):
+def instances(path):
     with open(path) as handle:
         text = handle.read()
     if re.search(r"^\s*COMPONENTS \d+", text, re.M):
         section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
-        return re.findall(r"^\s*-\s+\S+\s+(\S+)", section, re.M)
-    return re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", text, re.M)
+        return re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section, re.M)
+    return [(name, master) for master, name in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\S+)", text, re.M)]
 
 
 def main():
@@ -24,9 +24,14 @@ def main():
         return 2
     print(f"Counting cells in {sys.argv[1]}")
     counts = Counter()
-    for master in masters(sys.argv[1]):
+    spares = 0
+    for name, master in instances(sys.argv[1]):
         # fill, decap and tap cells carry no logic
         if master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        # spare cells are counted apart from the logic
+        if name.startswith("spare_"):
+            spares += 1
             continue
         match = re.search(r"_ASAP7_75t_(\w+)$", master)
         if match:
@@ -35,6 +40,8 @@ def main():
     if not total:
         print("FAIL  no standard cells found")
         return 1
+    if spares:
+        print(f"      {spares} spare cells left out")
     for flavour in ("RVT", "LVT", "SLVT", "SRAM"):
         print(f"      {flavour:5s} {counts[flavour]:7d} cells, {100.0 * counts[flavour] / total:5.1f}%")
     share = 100.0 * counts["SLVT"] / total
