@@ -937,12 +937,14 @@ The logic gates are LVT because the grade's paths are mostly LVT and a metal-onl
 change can't change a cell's implant later. There is no spare flop, since a fix
 that needs a state bit also needs the scan chain and the clock tree to change.
 
-The clusters stand on a regular grid over the logic bands: one column in the middle
-of each of the eight bands (the ingress and output edge bands and the six stage
-bands) and nine rows 17 um apart, none over a macro or its halo. Every cell of a
-band then lies within about 13 um across and 9 um along the band of a cluster, so a
-fix adds at most about 25 um of wire. Seventy-two clusters hold 720 cells, about
-1% of the placed cells. Their inputs are tied to the cluster's ``TIELOx1`` and
+The clusters stand on a regular grid over the logic bands. The grid's columns are
+15.714 um apart, a third of the macro columns' pitch of 47.142 um, so that they
+keep step with the columns: three fall in the ingress band, two in each stage band
+and one in the output band, and the points over a macro column or its halo are left
+out. Five rows 30.726 um apart split the core's height evenly. Every cell of a band
+then lies within about 8 um across and 15 um along the band of a cluster, so a fix
+adds at most about 25 um of wire. Seventy clusters hold 700 cells, about 1% of the
+placed cells. Their inputs are tied to the cluster's ``TIELOx1`` and
 their outputs are left open. Spare instances are named ``spare_*``, are counted
 apart from the logic in every cell figure, and are listed by name in the sign-off
 configuration, with the reason, where a check would otherwise take their tied
