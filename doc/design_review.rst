@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it with the kit's Liberty and LEF figures. A second
 review of the plan followed and added cases S1 to S6, the plan of the six-stage
-derivative added cases D1 to D5, and the plan of the first functional ECO added
-cases E1 to E4. Each row gives the failing
+derivative added cases D1 to D5, the plan of the first functional ECO added
+cases E1 to E4, and the plan of the 1.3 GHz grade added cases F1 to F6, which
+are in their own section below. Each row gives the failing
 case, its severity, the fix that the specification now carries, and the bench run
 or run record that covers it. Bench runs are named by their ``+test=`` value.
 
@@ -225,3 +226,114 @@ or run record that covers it. Bench runs are named by their ``+test=`` value.
 The first synthesis set the stage count to five (see the run records). The
 findings above were worked at six stages; each holds, with its fix, at any count
 from five to seven, since every stage is built and timed alike.
+
+1.3 GHz grade of the six-stage part
+-----------------------------------
+
+Plan of the grade
+~~~~~~~~~~~~~~~~~
+
+The plan of ``gien_prs_s6_fast`` was worked against the released six-stage
+layout and its sign-off figures. The rows have the same form as those above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The worst released path, from ``out_length`` to the next stage's
+       ``a_field_second_short`` through the length subtract, the room cap and the
+       short compare, runs from register to register, so the macros' early clock
+       gives it nothing. Its +30.1 ps at 833.3 ps becomes -34.0 ps at 769.2 ps.
+     - serious
+     - The path has its own row in the budget table. The subtract and compare
+       cones take LVT first and SLVT where LVT is not enough.
+     - the grade's timing table by class at first placement and at sign-off
+   * - F2
+     - The 1.2 GHz estimates of the stage budget are disproved by measured
+       paths. The field select from ``a_field_index[3][1]`` to ``slice[49]``
+       arrived at about 788 ps at first placement, and the path from ``a_key``
+       to the next stage's ``we_in`` arrives at about 724 ps. At 714.2 ps these
+       would have about -137 and -150 ps of slack, and LVT recovers only about
+       72 ps, since it is 22 to 24% faster than RVT at SS.
+     - serious
+     - The budget starts from the released six-stage sign-off, class by class,
+       less the cut in the period. The grade runs at 1.3 GHz, a cut of 64.1 ps,
+       and the RTL stays as released.
+     - the table by class, derived before the first layout (the specification's
+       "1.3 GHz grade of the six-stage part" section); the grade's sign-off run
+   * - F3
+     - The SLVT estimate left out the field selects. The four field selects of
+       six stages come to about 24,000 cells, which put the 32% ceiling (21,634
+       of 67,606 placed cells) at risk.
+     - serious
+     - The SLVT share is derived per class from the released run's slack
+       histogram, with a stated margin, before the first layout. The field
+       selects stay LVT. Where their paths need it, the index registers are
+       cloned and the window registers are placed beside the selects.
+     - the SLVT share script on the grade's final layout
+       (``make vt_share_final``), in CI's floorplan check and in ``make
+       signoff``
+   * - F4
+     - The window-bus input ``in_valid`` into the input register's clock gate has
+       369.2 ps at 769.2 ps after the 375 ps input delay and 25 ps of
+       uncertainty. It fails or keeps no margin.
+     - serious
+     - The path has its own row in the budget table. The gate is placed beside
+       the pin of ``in_valid``, and the input buffer and the gate take LVT or
+       SLVT. The 375 ps input budget is not changed.
+     - the port slack of ``in_valid`` at SS in the grade's sign-off run
+   * - F5
+     - The flow read the released functional constraints, so it would have
+       repaired to 833.3 ps.
+     - moderate
+     - The flow reads the grade's own mode files in
+       ``constraints/gien_prs_s6_fast/``, chosen by level, and the log of every
+       stage prints ``Constraints: FILES, core_clk at 769.2 ps``.
+     - the grade's flow log; its early sign-off in CI
+   * - F6
+     - The derate of the clock branches (20 ps, 5% of their uncommon latency)
+       was scaled with the period, although it does not depend on it.
+     - minor
+     - The budget keeps 20 ps.
+     - the budget table (the specification's "Timing budget of the grade"
+       section)
+
+Release 1.2
+~~~~~~~~~~~
+
+Three findings concern release 1.2 as released. Each row gives what is done about
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 39 21
+
+   * - No.
+     - Finding
+     - Action
+     - Covered by
+   * - a
+     - The README had grown into a release history with three tables of targets.
+     - The README is rewritten short, with one table of targets and results, and
+       the history moved to :doc:`release`.
+     - the README; :doc:`release`
+   * - b
+     - CI took 20 minutes 54 seconds against its aim of 20 minutes.
+     - The CI time of the grade's landing is given in the README.
+     - see the README's CI line
+   * - c
+     - The README gave no cause for the four ``a_field_index[*][6]`` points that
+       sign-off's rtl check leaves to its random runs.
+     - The README's open items now give the cause and what the project's
+       equivalence run proves. The points are bit 6 of stage 0's registered
+       field indices. That stage's offset is tied to 0, so these registers
+       always load 0, but they have no reset, and the check can't take them as
+       constant from an arbitrary start state.
+     - the README's "What is closed and what is open" section; the sign-off
+       command's rtl report of the release 1.2 run
