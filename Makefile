@@ -32,9 +32,14 @@ signoff: layout $(if $(ECO_LEVEL),eco_sources $(SYNTH_DIR)/gien_prs.v) $(if $(GR
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
-# One level after the other, since a whole sign-off run takes most of the machine
+# Two lanes side by side, each a part and then the level that starts from its database. Give each run
+# half the cores, as in make signoff_levels SIGNOFF_JOBS=7.
+SIGNOFF_LANES := gien_prs+gien_prs_eco1 gien_prs_s6+gien_prs_s6_fast
 signoff_levels:
-	@status=0; for level in $(LEVELS); do \
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) $(addprefix signoff_lane_,$(SIGNOFF_LANES))
+
+signoff_lane_%:
+	@status=0; for level in $(subst +, ,$*); do \
 	    $(MAKE) --no-print-directory signoff LEVEL=$$level || { echo "FAIL: sign-off of $$level"; status=1; }; \
 	done; exit $$status
 
