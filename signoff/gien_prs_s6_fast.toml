@@ -65,11 +65,9 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches hold a scan bit through the high phase where a chain passes between core_clk and ring_clk"
 
-# Spare cells for metal-only changes, in clusters on the grid that the flow settings give
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells have every input tied to their cluster's TIELO and their outputs open until a metal-only change uses them; the tie cells themselves drive constants"
+# Spare cells
+# The 700 spare_* cells have every input on their cluster's TIELO and their outputs open. The structure
+# check finds no fault in them (an entry for their constant outputs matched no finding), so none is listed.
 
 # Crossings
 [[crossing]]
