@@ -941,9 +941,12 @@ The clusters stand on a regular grid over the logic bands. The grid's columns ar
 15.714 um apart, a third of the macro columns' pitch of 47.142 um, so that they
 keep step with the columns: three fall in the ingress band, two in each stage band
 and one in the output band, and the points over a macro column or its halo are left
-out. Five rows 30.726 um apart split the core's height evenly. Every cell of a band
-then lies within about 8 um across and 15 um along the band of a cluster, so a fix
-adds at most about 25 um of wire. Seventy clusters hold 700 cells, about 1% of the
+out. Five rows 20 um apart, from 37.9 um to 117.9 um, cover the middle of the
+core, where the placer puts the logic. The first layout's rows split the whole
+height 30.7 um apart, and its picture showed the top and bottom rows' clusters
+in the nearly empty ends of the bands (run record 017). A cell of the logic then
+lies within about 8 um across and 10 um along its band of a cluster, so a fix adds
+at most about 20 um of wire. Seventy clusters hold 700 cells, about 1% of the
 placed cells. Their inputs are tied to the cluster's ``TIELOx1`` and
 their outputs are left open. Spare instances are named ``spare_*``, are counted
 apart from the logic in every cell figure, and are listed by name in the sign-off

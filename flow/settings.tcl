@@ -101,10 +101,10 @@ if {[info exists gates_at_pins($::env(LEVEL))]} {
 }
 
 # Spare cells
-# A grid gives its first point, pitch and macro clearance in um, and the count of clusters left once the
-# points over macro columns are dropped. The specification's "Spare cells" section derives the grade's.
+# A grid gives its first point, pitch, rows and macro clearance in um, and the count of clusters left once
+# the points over macro columns are dropped. The specification's "Spare cells" section derives the grade's.
 array set spare_grids {
-    gien_prs_s6_fast {origin {3.986 16.443} pitch {15.714 30.726} clearance 3.0 clusters 70}
+    gien_prs_s6_fast {origin {3.986 37.895} pitch {15.714 20.0} rows 5 clearance 3.0 clusters 70}
 }
 array set spare_mixes {
     gien_prs_s6_fast {

@@ -1,7 +1,8 @@
 # Spare cells
 
-# Find the points of the spare grid that are clear of the macros
-# A point counts when it lies in the core and more than the grid's clearance outside every macro's halo.
+# Find the points of the spare grid that are clear of the macro columns
+# A point counts when it lies in the core and more than the grid's clearance beside every macro's halo, so
+# that no cluster stands over a column, in the channel between its macros either.
 # Each point is its column and row on the whole grid, over the macros too, and its x and y in um.
 proc spare_points {} {
     global spare_grid macro_halo
@@ -9,6 +10,7 @@ proc spare_points {} {
     set dbu [$block getDbUnitsPerMicron]
     lassign [dict get $spare_grid origin] x0 y0
     lassign [dict get $spare_grid pitch] pitch_x pitch_y
+    set rows [dict get $spare_grid rows]
     set reach [expr {$macro_halo + [dict get $spare_grid clearance]}]
     set keep_outs {}
     foreach inst [$block getInsts] {
@@ -27,12 +29,12 @@ proc spare_points {} {
     set points {}
     for {set column 0} {$x0 + $column * $pitch_x < $core_right} {incr column} {
         set x [expr {$x0 + $column * $pitch_x}]
-        for {set row 0} {$y0 + $row * $pitch_y < $core_top} {incr row} {
+        for {set row 0} {$row < $rows && $y0 + $row * $pitch_y < $core_top} {incr row} {
             set y [expr {$y0 + $row * $pitch_y}]
             set clear [expr {$x > $core_left && $y > $core_bottom}]
             foreach box $keep_outs {
                 lassign $box left bottom right top
-                if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+                if {$x > $left && $x < $right} {
                     set clear 0
                 }
             }
@@ -141,6 +143,7 @@ proc place_spare_cells {} {
     set_dont_touch [get_cells [lmap inst $insts {$inst getName}]]
     set_dont_touch [get_nets [lmap net $nets {$net getName}]]
     lassign [dict get $spare_grid pitch] pitch_x pitch_y
+    set rows [dict get $spare_grid rows]
     puts [format "Spares: %d clusters of %d cells, pitch %.3f x %.3f um, %d cells" \
         [llength $points] $cluster_size $pitch_x $pitch_y [llength $insts]]
 }

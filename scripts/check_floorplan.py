@@ -387,6 +387,7 @@ def read_spare_settings(path, level):
         "origin": [float(value) for value in tcl_words(grid["origin"])],
         "pitch": [float(value) for value in tcl_words(grid["pitch"])],
         "clearance": float(grid["clearance"]),
+        "rows": int(grid["rows"]),
         "clusters": int(grid["clusters"]),
         "mix": [(kind, master, int(count)) for kind, master, count in zip(mix[0::3], mix[1::3], mix[2::3])],
     }
@@ -431,7 +432,7 @@ def read_spare_nets(path):
 
 
 def spare_points(spares, macro_boxes, halo, core):
-    """The grid points clear of the macros, by column and row, as the flow's spare_points finds them."""
+    """The grid points clear of the macro columns, by column and row, as the flow's spare_points finds them."""
     (x0, y0), (pitch_x, pitch_y) = spares["origin"], spares["pitch"]
     left, bottom, right, top = core
     reach = halo + spares["clearance"]
@@ -440,10 +441,9 @@ def spare_points(spares, macro_boxes, halo, core):
     while x0 + column * pitch_x < right:
         x = x0 + column * pitch_x
         row = 0
-        while y0 + row * pitch_y < top:
+        while row < spares["rows"] and y0 + row * pitch_y < top:
             y = y0 + row * pitch_y
-            if x > left and y > bottom and not any(
-                    box[0] - reach < x < box[2] + reach and box[1] - reach < y < box[3] + reach for box in macro_boxes):
+            if x > left and y > bottom and not any(box[0] - reach < x < box[2] + reach for box in macro_boxes):
                 points[(column, row)] = (x, y)
             row += 1
         column += 1
