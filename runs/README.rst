@@ -153,3 +153,21 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - 0 at the end of global route; ECO as in record 013
      - drc 3 of 3 items pass for each
      - record check 21 of 21 figures equal for each level; all three DEFs byte-identical
+   * - :doc:`016-s6-fast-budget`
+     - ``31bf2d1`` + the grade's sources, 1.3 GHz grade
+     - budget on the released layout; first placement to global route
+     - -34.5 on the released layout at 769.2 ps (sign-off view); +27.6 at global route (flow)
+     - 0 at global route
+     - +8.0 (FF, flow)
+     - 12,986 tracks in the first pass, 1 at the end of the main pass
+     - not run
+     - 10,020 at global placement
+   * - :doc:`017-s6-fast-first-layout`
+     - ``1fb8140``, 1.3 GHz grade
+     - routed, timing ECO, GDS; spare grid moved after it
+     - +38.0 (flow)
+     - 0
+     - +8.6 (FF, flow)
+     - 13,023 tracks in the first pass, 3 at the end of the main pass
+     - 0 router violations
+     - 9.1% SLVT of 68,264 placed cells
