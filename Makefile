@@ -350,6 +350,14 @@ stil_catches:
 	    grep -qF 'chain_1: u_b.r[7]$$_DFF_P_ is not in the netlist' $(STIL_BAD_LOG); then \
 	    echo "PASS: the STIL check caught the swapped cells, the dropped mark, the wrong length and the unknown cell"; \
 	else echo "FAIL: the STIL check missed a planted fault"; grep "^\(PASS\|FAIL\|STIL check\)" $(STIL_BAD_LOG); exit 1; fi
+	@sed -e 's/BUFx2_ASAP7_75t_R scan_enable_buffer/INVx1_ASAP7_75t_R scan_enable_buffer/' -e 's/\.B(scan_en),/.B(scan_enable),/' \
+	    tests/cases/stil_bad.v > $(TEST_DIR)/stil_bad/inverted_enable.v
+	@python3 scripts/write_stil.py --netlist $(TEST_DIR)/stil_bad/inverted_enable.v --chains tests/cases/stil_bad_chains.tsv \
+	    $(CASE_DEFINES) --out $(TEST_DIR)/stil_bad/inverted_enable.stil > $(TEST_DIR)/stil_bad/inverted_enable.log 2>&1 || true
+	@if grep -qF 'chain_0: u_a.q[0]$$_DFF_P_ SE is not driven by scan_en' $(TEST_DIR)/stil_bad/inverted_enable.log && \
+	    grep -qF 'STIL check: 9 passed, 2 failed' $(TEST_DIR)/stil_bad/inverted_enable.log; then \
+	    echo "PASS: the STIL check caught scan_en inverted on its way to the SE pins and the scan_out gates"; \
+	else echo "FAIL: the STIL check passed an inverted scan_en"; grep "^\(FAIL\|STIL check\)" $(TEST_DIR)/stil_bad/inverted_enable.log; exit 1; fi
 
 # Chain report and the hand-off chain definitions. Those of another layout than the final one go to the
 # test folder, so that the views never take them.
