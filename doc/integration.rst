@@ -562,6 +562,250 @@ Over all its sinks ``core_clk`` has a skew of 76.5 ps at SS and 45.4 ps at FF.
 Memory BIST runs March C- on all twelve macros through the TAP in the same 2.2 us,
 and MBIST_STATUS has twelve fail bits (see :doc:`interface`).
 
+1.3 GHz grade of the six-stage part
+-----------------------------------
+
+The grade ``gien_prs_s6_fast`` is the six-stage part with ``core_clk`` at 769.2 ps
+(1.3 GHz). It is built from the same RTL with ``PRS_STAGES=6`` and the same tables,
+and it has its own placement, clock trees and routing. Everything in `Six-stage
+part`_ holds for it, with the differences below. Its views come from ``make views
+LEVEL=gien_prs_s6_fast`` into ``build/s6_fast/views/``. Unless a figure names another
+source, it was measured by that command on the grade's final layout, whose database
+the first line of every plain constraints file names (SHA-256 beginning
+``223a71fbdd49``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Six-stage part
+     - 1.3 GHz grade
+   * - ``core_clk`` in the func, capture and mbist modes
+     - 833.3 ps (1.2 GHz)
+     - 769.2 ps (1.3 GHz)
+   * - Shift, ``ring_clk`` and ``tap_tck``
+     - 10 ns, 4 ns and 20 ns
+     - the same
+   * - Mode files
+     - ``constraints/``
+     - ``constraints/gien_prs_s6_fast/``, which set the periods and read the released
+       clock, interface and crossing files
+   * - Port budgets outside the block
+     - 375 ps on the window bus, 330 ps on the vector, 2 ns on the ring, 10 ns on
+       the TAP
+     - the same, in absolute time
+   * - SLVT share of the placed cells
+     - 0.0% of 67,606
+     - 4.3%, 2,898 of 67,089, the spare cells left out
+   * - Spare cells
+     - none
+     - 700, in 70 clusters of ten (see `Spare cells`_)
+   * - Lockup latches
+     - 59
+     - 50
+   * - Memory BIST run
+     - 2,572 core cycles, 2.14 us
+     - 2,572 core cycles, 1.98 us
+   * - IDCODE
+     - ``16A6_0001``
+     - ``16A6_0001``, so the TAP does not tell the grades apart
+
+Drive ``core_clk`` at up to 1.3 GHz. The limits of ``ring_clk`` and ``tap_tck``, and
+the rule that ``core_clk`` runs at least four times as fast as ``ring_clk``, stand.
+The SLVT share was counted by the check of ``make vt_share_final`` on the final
+layout of each part. Timing repair put SLVT only on cells of the paths that failed
+at 769.2 ps, and the ceiling is 32%.
+
+Footprint and views
+~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the six-stage part's footprint: the die of 311.58 x 155.79 um, the
+1,089 signal pins with their order and layers, the bump map and the M8 and M9
+mesh. Either grade's abstract therefore fits the same place in your floorplan, and
+the chip's routing to the block and its bumps serve both. The grade's sign-off
+configuration enforces this. Its frozen check compares the ports, pins, pin order
+and outline of the grade's routed DEF with those of the six-stage part's routed
+DEF, and fails on any difference.
+
+The bumps are those of `Six-stage part`_. The grade's abstract has the same 249
+supply pin shapes, 123 for VDD and 126 for VSS in nine ports each, and the pin check
+of ``make lef_pins`` passes on it. The abstract's obstructions, the timing models,
+the parasitics and the plain constraints' reference pins follow the grade's own
+layout. Take every view of one grade together, because a six-stage model or
+constraints file times the grade's ports against the wrong clock tree.
+
+The plain constraints of every mode at SS and FF time each port as the signed-off
+ones do (``make views``: largest difference of a port's worst slack 0.000 ps in all
+eight files).
+
+Clock trees
+~~~~~~~~~~~
+
+The grade's clock trees are shorter than the six-stage part's. At SS the mean
+insertion delay is 34.2 ps lower on ``core_clk`` and 78.8 ps lower on ``ring_clk``
+(``build/s6_fast/views/clock_insertion.rpt`` against ``build/s6/views/clock_insertion.rpt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 18 8 10 18 8
+
+   * - Clock
+     - Sinks
+     - SS mean (ps)
+     - SS minimum to maximum (ps)
+     - SS skew (ps)
+     - FF mean (ps)
+     - FF minimum to maximum (ps)
+     - FF skew (ps)
+   * - ``core_clk``
+     - 12,830 flops
+     - 289.4
+     - 279.5 to 295.1
+     - 15.7
+     - 165.7
+     - 158.0 to 172.6
+     - 14.6
+   * - ``core_clk``
+     - 12 macros
+     - 227.9
+     - 218.6 to 246.4
+     - 27.8
+     - 127.1
+     - 122.7 to 138.1
+     - 15.3
+   * - ``core_clk``
+     - 26 lockup latches
+     - 280.3
+     - 274.0 to 292.9
+     - 18.9
+     - 160.7
+     - 156.9 to 165.6
+     - 8.7
+   * - ``ring_clk``
+     - 1,650 flops
+     - 242.8
+     - 237.6 to 247.8
+     - 10.2
+     - 143.9
+     - 139.4 to 148.7
+     - 9.3
+   * - ``ring_clk``
+     - 24 lockup latches
+     - 237.9
+     - 234.0 to 242.3
+     - 8.3
+     - 140.5
+     - 137.1 to 143.5
+     - 6.3
+   * - ``tap_tck``
+     - 50 flops
+     - 76.6
+     - 74.9 to 77.1
+     - 2.2
+     - 44.5
+     - 43.3 to 44.9
+     - 1.6
+
+Over all its sinks ``core_clk`` has a skew of 76.5 ps at SS and 49.9 ps at FF. The
+macros' clock pins are fed 61.5 ps ahead of the flops at SS, as in the six-stage
+part. Balance your tree to the grade that you place, since the mean arrival of
+``core_clk`` at the flops differs between the two by 34.2 ps at SS and 8.6 ps at FF.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The grade's power and drop have not been measured yet. The figures below are the
+expected ones of the "Power and IR drop of the grade" section of
+:doc:`specification`, which scales the six-stage part's to 769.2 ps, and the
+measured ones are to be taken from the grade's sign-off record. The six-stage
+part's figures are those of its recorded sign-off run. All are at SS on the
+workload, and each current is the power over the 0.63 V supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Six-stage part, recorded sign-off run
+     - 1.3 GHz grade, expected
+   * - Power
+     - 94.9 mW
+     - 102.8 mW
+   * - Leakage
+     - 1.7 mW
+     - 1.9 mW
+   * - Supply current
+     - about 151 mA, about 17 mA a bump
+     - about 163 mA, about 18 mA a bump
+   * - Static drop on VDD
+     - 1.33% (8.4 mV)
+     - about 1.44% (9.1 mV)
+
+The limit of the drop stays at 2.4% (15.1 mV) at the workload's power. The bump
+currents assume that the nine bumps of a net share the current evenly. The
+expected leakage allows for up to 7,000 SLVT cells at about 33 nW more each at SS,
+and the layout has 2,898. The power rests on the macros' typical-only Liberty and
+the specification's macro power at 1.3 GHz, 5.42 mW for a 256 x 128 macro, whose
+Liberty is raised by 1.80 mW to match, and 3.25 mW for a 256 x 64 macro, so it is
+an estimate. Size the chip's supply for the grade, whose current is the higher
+one.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries 700 spare cells for metal-only changes. They stand in 70
+clusters of ten on a grid over the logic, and each cluster holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - For
+   * - ``spare_<c>_<r>_tielo0``
+     - ``TIELOx1_ASAP7_75t_R``
+     - drives ``spare_<c>_<r>_low``, which ties every spare input of the cluster
+   * - ``spare_<c>_<r>_tiehi0``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - a changed constant
+   * - ``spare_<c>_<r>_nand0``, ``nand1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - gates on a control or error path
+   * - ``spare_<c>_<r>_nor0``, ``nor1``
+     - ``NOR2x1_ASAP7_75t_L``
+     - the same
+   * - ``spare_<c>_<r>_inv0``
+     - ``INVx2_ASAP7_75t_L``
+     - an inversion
+   * - ``spare_<c>_<r>_and0``
+     - ``AND2x2_ASAP7_75t_L``
+     - a gating term, such as the ECO of release 1.2
+   * - ``spare_<c>_<r>_ao0``
+     - ``AO22x1_ASAP7_75t_L``
+     - a two-way select or a gated merge
+   * - ``spare_<c>_<r>_buf0``
+     - ``BUFx4_ASAP7_75t_R``
+     - a delay or drive fix, in RVT so that it also serves a hold fix
+
+Column *c* and row *r* place the cluster's grid point at x = 3.986 + 15.714 *c*
+um and y = 37.895 + 20 *r* um from the die's lower left corner, and the ten cells
+stand in two rows about that point. Rows 0 to 4 run from 37.9 um to 117.9 um.
+Columns are counted over the macros too, so columns 3, 6, 9, 12, 15 and 18, which
+fall on the macro columns, hold no cluster, and the clusters are in columns 0 to 2,
+4, 5, 7, 8, 10, 11, 13, 14, 16, 17 and 19. In the netlist every output of a spare
+cell but the TIELO drives a net of its own, ``<instance>_out``, that has no load,
+and your netlist checks will report these 630 nets. The spare cells are counted
+apart from the logic in every cell figure of the grade.
+
+To use spare cells in a metal-only change, take them from the cluster nearest to
+the logic that you change. Disconnect the inputs that the fix needs from the
+cluster's ``_low`` net, connect them and the output to the fix's nets, and leave
+every other input on the ``_low`` net. Route the changed nets on M1 to M7 only.
+The cells, their placement, the pins and the M8 and M9 mesh stay as they are, so
+the footprint and the base layers do not change. The change still alters the
+netlist, the parasitics, the timing and the abstract's obstructions, so every
+view must then be made again with ``make views LEVEL=gien_prs_s6_fast`` and
+replaced as a set.
+
 Test
 ----
 

@@ -15,6 +15,8 @@ derivative ``gien_prs_s6`` with twelve, which is built with ``PRS_STAGES`` set t
 Both are tested the same way. The chain lengths, the IDCODE, the number of fail bits,
 the BIST drain and the scan test times differ, and each is given for both parts where
 it appears.
+The six-stage part's 1.3 GHz grade ``gien_prs_s6_fast`` runs at-speed capture and
+memory BIST at 769.2 ps, and its own section below gives what differs for it.
 
 Each number below is read from the RTL, the constraints or a final netlist, and its
 source is named. The five-stage part's chain and timing figures are those of the final
@@ -533,6 +535,106 @@ Three netlist simulations read the file:
    * - ``make stil_pattern``
      - The whole ``tap_bist`` pattern, every input change and strobe at its time, with
        ``core_clk`` and ``ring_clk`` running inside each TCK cycle.
+
+1.3 GHz grade of the six-stage part
+-----------------------------------
+
+The grade ``gien_prs_s6_fast`` is the six-stage part with ``core_clk`` at 769.2 ps
+(1.3 GHz). It is tested as the six-stage part, with the same TAP codes, IDCODE
+0x16A6_0001, fail bits and test sequences. At-speed capture and memory BIST run
+at 769.2 ps, while shift stays at 10 ns, ``ring_clk`` at 4 ns and ``tap_tck`` at
+20 ns. The grade reads its own mode files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - Constraints
+   * - shift
+     - 10 ns, in phase with ``ring_clk``
+     - ``constraints/gien_prs_s6_fast/shift.sdc``, the released shift mode
+   * - capture
+     - two pulses 769.2 ps apart
+     - ``constraints/gien_prs_s6_fast/capture.sdc``
+   * - memory BIST
+     - 769.2 ps
+     - ``constraints/gien_prs_s6_fast/mbist.sdc``
+
+In ``capture_core``, ``core_clk`` rises at 5.000 ns and 5.769 ns and is high for
+384.6 ps each time, so that the capture edge follows the launch edge by the
+769.2 ps of ``core_period``. The capture constraints time every path between
+``core_clk`` flops at that period, and ``capture_ring`` is unchanged. Run
+``core_clk`` at 769.2 ps throughout the TAP sequences. In the STIL file's ``tap``
+timing each 20 ns TCK cycle carries 26 ``core_clk`` pulses instead of 24.
+
+Memory BIST takes the six-stage part's 2,572 core cycles from the start pulse,
+which is 1.978 us at 769.2 ps. The STIL pattern waits 101 TCK cycles, 2.02 us,
+the 2,572 core cycles rounded up to whole TCK cycles and two more for the done
+synchronizer. The status is then captured 2.29 us after the start pulse rises.
+
+Chains of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade has the six-stage part's 14,480 scan cells, but its own layout places
+and stitches them, so the cell order, the lockup latches and the hops differ. The
+chain report of ``make views LEVEL=gien_prs_s6_fast`` on the grade's final layout
+(``build/s6_fast/views/scan_chains.rpt``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Cells each
+     - ``scan_in`` to ``scan_out``
+     - Lockup latches
+   * - 0 to 15
+     - 905
+     - inverted
+     - 1, 4, 2, 6, 5, 3, 2, 2, 4, 4, 1, 5, 2, 2, 0, 7
+
+Chain 14 holds ``core_clk`` cells only. There are 50 lockup latches, 26 on
+``core_clk`` and 24 on ``ring_clk``, against 59 in the six-stage part, and the
+longest hop between cells is 22.6 um (chain 3), against 20.7 um, within the 25 um
+limit. The chain report passed 6 of 6 checks. Use the grade's chain file and
+STIL file with the grade's netlist only.
+
+Test times of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - 1.3 GHz grade
+   * - One scan load or unload, at 10 ns a cycle
+     - 905 cycles, 9.05 us
+   * - One scan pattern, load and unload overlapped, with capture
+     - 908 cycles, 9.08 us
+   * - Memory BIST from the start pulse to done, at 769.2 ps
+     - 2,572 cycles, 1.98 us
+   * - IDCODE readout from Run-Test/Idle, at 20 ns
+     - 47 cycles, 0.94 us
+   * - ``tap_bist``: power-up, IDCODE, BIST start, wait and status, at 20 ns
+     - 237 cycles, 4.74 us
+
+STIL file of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views LEVEL=gien_prs_s6_fast`` writes ``build/s6_fast/views/gien_prs.stil``
+with ``scripts/write_stil.py``, from the grade's final netlist and chain file, the
+defines ``PRS_STAGES=6`` and ``--constraints constraints/gien_prs_s6_fast``. The
+capture procedures, the ``tap`` timing and the BIST wait therefore follow the
+grade's mode files. Its ``MacroDefs`` are the six-stage part's, and its ``tap_bist``
+pattern differs from the six-stage part's only in the wait.
+
+On the grade's final layout (database SHA-256 beginning ``223a71fbdd49``) the
+file's read-back check passed 11 of 11 checks. On chains 0 to 6 and 12 to 15 timing
+repair put two inverters on the ``scan_en`` tree ahead of the ``scan_out`` gate.
+The pair keeps the enable's polarity, and the check counts the inverters on the
+way from ``scan_en`` to every SE pin and scan-out gate and refuses an odd count.
+The scan shift, reset, netlist BIST and STIL pattern simulations ran on the grade's
+netlist in its sign-off run (see the grade's sign-off record in the run records).
 
 Running the netlist tests
 -------------------------
