@@ -32,11 +32,17 @@ signoff: layout $(if $(ECO_LEVEL),eco_sources $(SYNTH_DIR)/gien_prs.v) $(if $(GR
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
-# Two lanes side by side, each a part and then the level that starts from its database. Give each run
-# half the cores, as in make signoff_levels SIGNOFF_JOBS=7.
-SIGNOFF_LANES := gien_prs+gien_prs_eco1 gien_prs_s6+gien_prs_s6_fast
+# The layouts first, in the order that their databases need: the two parts side by side, then the ECO level
+# and the grade. The sign-off runs then go in lanes side by side, the ECO level after the part that it starts
+# from. Share the cores out between the lanes, as in make signoff_levels SIGNOFF_JOBS=5.
+SIGNOFF_LANES := gien_prs+gien_prs_eco1 gien_prs_s6 gien_prs_s6_fast
 signoff_levels:
-	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) $(addprefix signoff_lane_,$(SIGNOFF_LANES))
+	@$(MAKE) --no-print-directory -j 2 layout_level_gien_prs layout_level_gien_prs_s6
+	@$(MAKE) --no-print-directory -j 2 layout_level_gien_prs_eco1 layout_level_gien_prs_s6_fast
+	@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_LANES)) $(addprefix signoff_lane_,$(SIGNOFF_LANES))
+
+layout_level_%:
+	@$(MAKE) --no-print-directory layout LEVEL=$*
 
 signoff_lane_%:
 	@status=0; for level in $(subst +, ,$*); do \

@@ -50,11 +50,12 @@ FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/path_classes.tcl
 export RTL_FILES
 
 # A stage runs again only when the content of its inputs changes. Each stage's .sum holds the sums of
-# its inputs and is rewritten only when they differ, so its date moves only then.
+# its inputs and is rewritten only when they differ, so its date moves only then. The new sums go to a file
+# of the make's own, since a grade's or an ECO's make checks its start level's stages beside that level's.
 define content_sum
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # Run one stage script into its log, and show the end of the log if it fails
