@@ -12,16 +12,38 @@ set limits [report_limit_violations $build/11_eco.before.limits.rpt]
 puts [format "Timing: routed design before the ECO, worst setup %.1f ps, hold %.1f ps, %d limits broken" \
     $setup_slack $hold_slack $limits]
 
+# Check the scan enable tree with scan_en free
+# Every mode holds scan_en by case analysis, so the flow times no slew on its tree, where sign-off does. On
+# the 1.3 GHz grade's first signed-off layout a repair buffer drove 16 SE pins at 368 ps against 320 ps.
+set enable_slew_levels {gien_prs_s6_fast}
+set enable_limits 0
+if {$::env(LEVEL) in $enable_slew_levels} {
+    set_mode func
+    unset_case_analysis [get_ports scan_en]
+    set enable_limits [report_limit_violations $build/11_eco.enable_limits.rpt]
+    set_case_analysis 0 [get_ports scan_en]
+    puts "Timing: $enable_limits limits broken with scan_en free in the functional mode"
+}
+
 # Repair hold below a small margin too, since the flow's extraction read hold at FF about a picosecond
 # better than sign-off did.
-if {$setup_slack < 0.0 || $hold_slack < $eco_hold_margin || $limits} {
+if {$setup_slack < 0.0 || $hold_slack < $eco_hold_margin || $limits || $enable_limits} {
     # Repair the failing ends and limits between the rows' fillers
     remove_fillers
     global_route -start_incremental
     if {$limits} {
         repair_design -case_ports
     }
-    repair_timing -setup -hold -setup_margin 0 -hold_margin $eco_hold_margin
+    if {$enable_limits} {
+        set_mode func
+        unset_case_analysis [get_ports scan_en]
+        repair_design -slew_margin $route_slew_margin
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    # Leave timing alone when only limits broke, since the repair pads every narrowly met hold end
+    if {$setup_slack < 0.0 || $hold_slack < $eco_hold_margin} {
+        repair_timing -setup -hold -setup_margin 0 -hold_margin $eco_hold_margin
+    }
     detailed_placement
     check_placement -verbose
 
@@ -52,6 +74,13 @@ write_verilog -remove_cells $filler_cells $build/final.v
 # Report timing on extracted wires
 read_routed_parasitics $build/final.spef
 report_limit_violations $build/11_eco.limits.rpt
+if {$::env(LEVEL) in $enable_slew_levels} {
+    set_mode func
+    unset_case_analysis [get_ports scan_en]
+    set enable_limits [report_limit_violations $build/11_eco.enable_limits.rpt]
+    set_case_analysis 0 [get_ports scan_en]
+    puts "Timing: $enable_limits limits broken with scan_en free in the functional mode, final"
+}
 report_clock_arrivals $build/11_eco.clock.rpt
 report_corner_classes $build/11_eco.timing.rpt
 report_path_class_table $build/11_eco.classes.rpt "final, extracted, func at SS" func_SS
