@@ -572,7 +572,7 @@ part`_ holds for it, with the differences below. Its views come from ``make view
 LEVEL=gien_prs_s6_fast`` into ``build/s6_fast/views/``. Unless a figure names another
 source, it was measured by that command on the grade's final layout, whose database
 the first line of every plain constraints file names (SHA-256 beginning
-``223a71fbdd49``).
+``686ad58134aa``).
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +596,7 @@ the first line of every plain constraints file names (SHA-256 beginning
      - the same, in absolute time
    * - SLVT share of the placed cells
      - 0.0% of 67,606
-     - 4.3%, 2,898 of 67,089, the spare cells left out
+     - 4.3%, 2,900 of 67,095, the spare cells left out
    * - Spare cells
      - none
      - 700, in 70 clusters of ten (see `Spare cells`_)
@@ -743,7 +743,7 @@ workload, and each current is the power over the 0.63 V supply.
 The limit of the drop stays at 2.4% (15.1 mV) at the workload's power. The bump
 currents assume that the nine bumps of a net share the current evenly. The
 expected leakage allows for up to 7,000 SLVT cells at about 33 nW more each at SS,
-and the layout has 2,898. The power rests on the macros' typical-only Liberty and
+and the layout has 2,900. The power rests on the macros' typical-only Liberty and
 the specification's macro power at 1.3 GHz, 5.42 mW for a 256 x 128 macro, whose
 Liberty is raised by 1.80 mW to match, and 3.25 mW for a 256 x 64 macro, so it is
 an estimate. Size the chip's supply for the grade, whose current is the higher

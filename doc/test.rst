@@ -628,7 +628,7 @@ capture procedures, the ``tap`` timing and the BIST wait therefore follow the
 grade's mode files. Its ``MacroDefs`` are the six-stage part's, and its ``tap_bist``
 pattern differs from the six-stage part's only in the wait.
 
-On the grade's final layout (database SHA-256 beginning ``223a71fbdd49``) the
+On the grade's final layout (database SHA-256 beginning ``686ad58134aa``) the
 file's read-back check passed 11 of 11 checks. On chains 0 to 6 and 12 to 15 timing
 repair put two inverters on the ``scan_en`` tree ahead of the ``scan_out`` gate.
 The pair keeps the enable's polarity, and the check counts the inverters on the

@@ -37,7 +37,7 @@ specification's macro power, so they are estimates.
 | Throughput and latency | 1 packet per cycle, at most 15 cycles | 1.000 packets per cycle sustained, 13 cycles | 1.000 packets per cycle sustained, 15 cycles on every packet | TBD |
 | Cells | about 52,000 (ceiling 104,000) | 48,092 synthesized, 56,589 placed | 58,728 synthesized without buffers and ties (58,777 with them), 67,606 placed ([Release 1.2](runs/015-release-1.2.rst)) | TBD |
 | SLVT share | at most 32% | 0% | 0% ([Release 1.2](runs/015-release-1.2.rst)) | TBD |
-| Spare cells | the grade only, 72 clusters of ten cells | none | none | TBD |
+| Spare cells | the grade only, 70 clusters of ten cells | none | none | TBD |
 | Outline | 2:1 at 47%, with six stages a die of 47,000 to 50,000 um2, the grade on the six-stage die | 283.50 x 141.75 um (40,186 um2) as released, 49.97% routed | 311.58 x 155.79 um (48,541.05 um2), 47.03% at the floorplan, 49.57% routed | TBD |
 | Scan | 16 chains balanced within 1, hops at most 25 um, every chain shifts on the final netlist | as released (739 to 740 cells, longest hop 21.8 um, 52 lockup latches), chains unchanged, 16 of 16 shift | 905 cells each, longest hop 20.7 um, 59 lockup latches, 16 of 16 shift | TBD |
 | Memory BIST | March C- on every macro through the TAP, final netlist | passes, also as the STIL file's pattern ([Release 1.2](runs/015-release-1.2.rst)) | passes on all twelve macros, also as the STIL file's pattern | TBD |
@@ -78,7 +78,7 @@ These items stay open:
 * No mutant of sign-off's draw lands on the ECO's new gates. Their test is the
   bench's `error_slices` run, which fails the released RTL
   (`make eco_bench_catches`).
-* CI takes about 21 minutes, just above its 20-minute aim.
+* CI takes 26 minutes 46 seconds with the grade, above its 20-minute aim (see below).
 * The six-stage part keeps release 1.1's slice rule until its next RTL release,
   and so does its grade, which is built from that RTL.
 * Global routing starts with heavy overflow in its first pass and ends at zero
@@ -106,10 +106,19 @@ records and documents, raise CI's job count (commit `620fa87`) and add the
 grade, and no level has been signed off on them yet. The grade's column comes
 from commit TBD, run TBD.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit `c10ca4e`,
-with the six jobs of commit `620fa87`, in 20 minutes 54 seconds for the three
-released levels. With three jobs, at commit `ac91568`, it took 23 minutes 27
-seconds. With the grade it takes TBD.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit `b78be32`
+with the four levels in 26 minutes 46 seconds, while the release run's first
+layouts went on at low priority on the same machine. For the three released levels
+alone it had taken 20 minutes 54 seconds (commit `620fa87`). The early checks of
+the four levels run last and side by side, and they take most of the time.
+
+The grade has the six-stage part's RTL, bench and tables, so CI runs their
+coverage, mutants and bench catches (latency, ring overrun and BIST fail bits)
+once, at `gien_prs_s6`, and they stand for the grade too. The grade runs its own
+bench at 769.2 ps with the lock and design checks, its flow through detailed
+placement with the floorplan, SLVT and spare checks and the flow's guards, its
+equivalence with the RTL and its early checks in its own modes. The table, STIL,
+feed-point, floorplan, Vt and abstract pin catches run once for all levels.
 
 ## Building and signing off
 
@@ -132,7 +141,7 @@ four threads and stops unless its DEF has the released SHA-256.
 | `make layout` | clock trees, routing, the ECO stage, fill, the GDS and a picture |
 | `make signoff` | the whole level from a clean checkout to GDS, the reset path, the sign-off command and the project's own scripts |
 | `make signoff LEVEL=gien_prs_s6_fast` | the same for the grade |
-| `make signoff_levels` | `make signoff` for every level, one after the other |
+| `make signoff_levels SIGNOFF_JOBS=4` | every level's layout, then `make signoff` for every level in three lanes side by side |
 | `make views` | the hand-off views of the routed layout, with their checks |
 | `make views LEVEL=gien_prs_s6_fast` | the grade's hand-off views |
 | `make reset_path` | the capture-mode path from `core_rst_n` into the memory BIST controller |
@@ -142,9 +151,11 @@ four threads and stops unless its DEF has the released SHA-256.
 | `make scan_shift reset_x netlist_bist stil_pattern chain_report vt_share_final` | the project's own netlist and layout checks |
 | `make congestion_picture routed_lower_picture` | maps of global route demand over each gcell's tracks, and pictures of the routed layout below the supply mesh |
 | `make eco_picture LEVEL=gien_prs_eco1` | a picture of one stage's new cells (`ECO_PICTURE_STAGE`, 2 by default) |
+| `make spare_picture LEVEL=gien_prs_s6_fast` | a picture of the grade's spare clusters on the placed layout (`SPARE_PICTURE_DEF` for another) |
 | `make latency_catches fail_bits_catches overrun_catches level_catches final_floorplan_catches` | checks on bad inputs, which must fail |
 | `make lef_pins_catches clock_insertion_catches handoff_sdc_catches` | the view checks on bad inputs |
 | `make eco_patch_catches release_db_catches eco_bench_catches chain_unchanged_catches LEVEL=gien_prs_eco1` | the ECO's checks on bad inputs |
+| `make spares_catches` | the spare-cell check on a layout with a moved cluster, a missing spare and an untied input |
 
 `SIGNOFF_FLAGS=--record` renews a level's rows of `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars. `THREADS` sets the thread
