@@ -4,7 +4,33 @@ Gien-PRS releases
 Release 1.3
 -----------
 
-Release 1.3 adds the 1.3 GHz grade of the six-stage part; its record follows when it is signed off.
+Release 1.3 adds a second grade of the six-stage part, ``gien_prs_s6_fast``, with
+``core_clk`` at 769.2 ps (1.3 GHz) in the functional, capture and memory BIST
+modes. It is built from the six-stage part's RTL, tables and testbench as
+released, in the same footprint (die, pins, pin order and layers, bump map and
+supply mesh), and its layout is the first to carry spare cells: 700 in 70
+clusters of ten on a grid over the logic bands. The five-stage part, its ECO level
+and the six-stage part are those of release 1.2, byte for byte.
+
+What changed
+~~~~~~~~~~~~
+
+* The grade's own mode files in ``constraints/gien_prs_s6_fast/``, which synthesis
+  and every repair step read, and flow settings keyed by level (mode folder, SLVT
+  after the clock tree, the input clock gate pulled to ``in_valid``'s pin, spare
+  cells, the scan enable slew check in the ECO stage).
+* A sign-off configuration whose frozen check holds ports, pins, pin order and
+  outline against the six-stage part's routed DEF, which make rebuilds and checks
+  against its committed hash.
+* A timing table by class of path at every stage, the budget by class in the
+  specification's "1.3 GHz grade of the six-stage part" section, and the spare
+  check in CI's floorplan check.
+* The STIL check accepts an inverter pair on ``scan_en``'s path, and counts the
+  inverters on every SE pin.
+* ``make signoff_levels`` builds the layouts first and signs off in three lanes.
+
+Figures and the release run are in the run records "1.3 GHz grade: sign-off" and
+"Release 1.3".
 
 Release 1.2
 -----------
