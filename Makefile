@@ -34,8 +34,9 @@ signoff: layout $(if $(ECO_LEVEL),eco_sources $(SYNTH_DIR)/gien_prs.v) $(if $(GR
 
 # The layouts first, in the order that their databases need: the two parts side by side, then the ECO level
 # and the grade. The sign-off runs then go in lanes side by side, the ECO level after the part that it starts
-# from. Share the cores out between the lanes, as in make signoff_levels SIGNOFF_JOBS=5.
-SIGNOFF_LANES := gien_prs+gien_prs_eco1 gien_prs_s6 gien_prs_s6_fast
+# from. Share the jobs out between the lanes, as in make signoff_levels SIGNOFF_JOBS=6. Each run holds about
+# 10 GB besides its jobs, and three lanes of four jobs reached the machine's 48 GB, so two lanes run.
+SIGNOFF_LANES := gien_prs+gien_prs_eco1 gien_prs_s6+gien_prs_s6_fast
 signoff_levels:
 	@$(MAKE) --no-print-directory -j 2 layout_level_gien_prs layout_level_gien_prs_s6
 	@$(MAKE) --no-print-directory -j 2 layout_level_gien_prs_eco1 layout_level_gien_prs_s6_fast

@@ -153,7 +153,7 @@ four threads and stops unless its DEF has the released SHA-256.
 | `make layout` | clock trees, routing, the ECO stage, fill, the GDS and a picture |
 | `make signoff` | the whole level from a clean checkout to GDS, the reset path, the sign-off command and the project's own scripts |
 | `make signoff LEVEL=gien_prs_s6_fast` | the same for the grade |
-| `make signoff_levels SIGNOFF_JOBS=4` | every level's layout, then `make signoff` for every level in three lanes side by side |
+| `make signoff_levels SIGNOFF_JOBS=6` | every level's layout, then `make signoff` for every level in two lanes side by side |
 | `make views` | the hand-off views of the routed layout, with their checks |
 | `make views LEVEL=gien_prs_s6_fast` | the grade's hand-off views |
 | `make reset_path` | the capture-mode path from `core_rst_n` into the memory BIST controller |
