@@ -44,6 +44,12 @@ figures yet.
      - 21 of 21
      - all passed
      - 126 min
+   * - ``gien_prs_eco1``
+     - ``--release``, after ``gien_prs`` in its lane
+     - SIGNOFF PASS, 30 checks
+     - 21 of 21
+     - all passed
+     - 94 min
 
 The grade's recorded run in the third lane was stopped by the machine's
 out-of-memory killer 18 minutes in, when the three lanes together reached 48 GB
@@ -54,6 +60,6 @@ crossings, frozen, equiv, bench and lvs. It was started again in the same clone 
 three jobs, first in line for the killer so that the release lanes stayed safe,
 once the five-stage part's run had ended.
 
-State at the time of writing: the ECO level's release run and the grade's
-recorded run are under way, and the grade's release run, which needs the recorded
-figures committed, has not started. Release 1.3 is not tagged.
+The three released levels thus passed the release bars on the clean clone of
+``b78be32``. The grade's release run, which needs its recorded figures committed,
+had not run when this record was written, so release 1.3 is not tagged.

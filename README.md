@@ -60,11 +60,10 @@ check that has ended so far, and the checks of its recorded run are listed in th
 grade's sign-off record.
 
 Release 1.3 is not tagged. From a clean clone of commit `b78be32` the five-stage
-part and the six-stage part passed the release bars (SIGNOFF PASS, 29 checks
-each, every figure within 2% of the record, every own script passed), with all
-four routed DEFs at their recorded hashes. The ECO level's release run, the grade's
-recorded run and then the grade's release run are still to end (run record
-"Release 1.3").
+part, the ECO level and the six-stage part passed the release bars (SIGNOFF PASS,
+29, 30 and 29 checks, 21 of 21 figures within 2% of the record, every own script
+passed), with all four routed DEFs at their recorded hashes. The grade's recorded
+run and then its release run are still to end (run record "Release 1.3").
 
 These items stay open:
 
