@@ -171,3 +171,21 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - 13,023 tracks in the first pass, 3 at the end of the main pass
      - 0 router violations
      - 9.1% SLVT of 68,264 placed cells
+   * - :doc:`018-s6-fast-signoff`
+     - ``b78be32``, 1.3 GHz grade, clean clone
+     - whole sign-off run with ``--record``, SIGNOFF PASS (first run at ``9f042b0`` failed electrical)
+     - +24.2 (func, capture and mbist at SS, estimate)
+     - 0
+     - +8.4 (FF, estimate)
+     - as in record 017's flow
+     - drc 3 of 3 items pass
+     - 10,578.8 (sign-off figure); 4.3% SLVT; 700 spare cells
+   * - :doc:`019-release-1.3`
+     - ``b78be32``, clean clone, four levels
+     - ``--release`` for the three released levels, SIGNOFF PASS; the grade's record run
+     - +9.1, +8.3 and +30.1 (estimates), within 2% of records 011, 014 and 010
+     - 0
+     - +8.8 for each (FF, estimates)
+     - as recorded
+     - drc 3 of 3 items pass for each
+     - all four DEFs at their recorded hashes; the grade's release run not yet made

@@ -56,3 +56,22 @@ gien_prs_s6,setup_slack_ns,0.03009
 gien_prs_s6,synth_cells,58777
 gien_prs_s6,timed_endpoints,123200
 gien_prs_s6,wire_length_um,698235
+gien_prs_s6_fast,bench_calendar_slots_per_idle,125.9
+gien_prs_s6_fast,bench_latency_cycles,15
+gien_prs_s6_fast,bench_packets_per_cycle,1
+gien_prs_s6_fast,bench_sustained_from_ns,3871.3
+gien_prs_s6_fast,bench_sustained_to_ns,6181.3
+gien_prs_s6_fast,cell_area_um2,10578.8
+gien_prs_s6_fast,core_area_um2,47536.2
+gien_prs_s6_fast,die_area_um2,48541
+gien_prs_s6_fast,die_aspect,2
+gien_prs_s6_fast,excepted_endpoints,12750
+gien_prs_s6_fast,exceptions,24
+gien_prs_s6_fast,hold_slack_ns,0.00841
+gien_prs_s6_fast,max_delays_ns,34.7692
+gien_prs_s6_fast,period_ns,0.7692
+gien_prs_s6_fast,power_mw,101.954
+gien_prs_s6_fast,setup_slack_ns,0.024158
+gien_prs_s6_fast,synth_cells,59786
+gien_prs_s6_fast,timed_endpoints,123164
+gien_prs_s6_fast,wire_length_um,714139

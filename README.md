@@ -27,24 +27,24 @@ specification's macro power, so they are estimates.
 
 | Target | Bound | `gien_prs_eco1` | `gien_prs_s6` | `gien_prs_s6_fast` |
 | --- | --- | --- | --- | --- |
-| Run | a whole sign-off run with `--record` | [ECO level sign-off](runs/014-eco1-signoff.rst), commit `2299959` | [Six-stage sign-off](runs/010-s6-signoff.rst), commit `fac473e` | recorded run from a clean clone of `b78be32` under way ([1.3 GHz grade: sign-off](runs/018-s6-fast-signoff.rst)) |
-| Core clock | 1.2 GHz, the grade 1.3 GHz, in all four modes at SS, 0.63 V, 100 C with 5% OCV | met, worst setup slack +8.3 ps (capture mode), +26.1 ps functional (estimate) | met, worst setup slack +30.1 ps (estimate) | slack 72 of 72 items pass at 769.2 ps in all four modes at SS, TT and FF (figure with the record); +22.5 ps in the flow's timer |
-| Hold | met at SS and FF with 8 ps uncertainty | met, worst slack +8.8 ps at FF (estimate) | met, worst slack +8.8 ps at FF (estimate) | passes in the same 72 items; +9.2 ps at FF in the flow's timer |
-| Port budgets and clocks | as the locked limits give | sdc, clocks and constrained checks pass | sdc 40 of 40, clocks 44 of 44, constrained 33 of 33 items | pending (recorded run under way) |
-| Capture-mode reset path | positive at SS in sign-off, at least 10 ps with six stages | +8.3 ps in sign-off, -4.9 ps in the flow's timer, which reads it about 13 ps low | +203.4 ps in sign-off, +270.4 ps in the flow's timer | +191.0 ps in the flow's timer (first sign-off run) |
-| Power on the workload at SS | no bound | 80.74 mW (estimate) | 94.9 mW (estimate) | power check passes; figure with the record (102.8 mW expected) |
-| Static IR drop | 2.4% at the workload's power, 3% at 1.25 times | 1.55% VDD, 1.56% VSS (estimate) | 1.33% VDD (8.4 mV), 1.21% VSS (7.6 mV) (estimate) | ir check passes (2 of 2); figure with the record (about 1.44% expected) |
-| Throughput and latency | 1 packet per cycle, at most 15 cycles | 1.000 packets per cycle sustained, 13 cycles | 1.000 packets per cycle sustained, 15 cycles on every packet | bench 17 of 17 items pass at 769.2 ps |
-| Cells | about 52,000 (ceiling 104,000) | 48,092 synthesized, 56,589 placed | 58,728 synthesized without buffers and ties (58,777 with them), 67,606 placed ([Release 1.2](runs/015-release-1.2.rst)) | 59,798 synthesized, 67,095 placed logic cells and 700 spare cells (flow) |
-| SLVT share | at most 32% | 0% | 0% ([Release 1.2](runs/015-release-1.2.rst)) | 4.3%, 2,900 of 67,095 cells, spares left out (`make vt_share_final`) |
-| Spare cells | the grade only, 70 clusters of ten cells | none | none | 70 clusters of ten, 700 cells, ties and grid checked by `make check_floorplan` |
-| Outline | 2:1 at 47%, with six stages a die of 47,000 to 50,000 um2, the grade on the six-stage die | 283.50 x 141.75 um (40,186 um2) as released, 49.97% routed | 311.58 x 155.79 um (48,541.05 um2), 47.03% at the floorplan, 49.57% routed | the six-stage die, 311.58 x 155.79 um; frozen 4 of 4 (ports, pins, pin order, outline), 49.39% routed |
-| Scan | 16 chains balanced within 1, hops at most 25 um, every chain shifts on the final netlist | as released (739 to 740 cells, longest hop 21.8 um, 52 lockup latches), chains unchanged, 16 of 16 shift | 905 cells each, longest hop 20.7 um, 59 lockup latches, 16 of 16 shift | 905 cells each, longest hop 22.6 um, 50 lockup latches; shift pending with the record |
-| Memory BIST | March C- on every macro through the TAP, final netlist | passes, also as the STIL file's pattern ([Release 1.2](runs/015-release-1.2.rst)) | passes on all twelve macros, also as the STIL file's pattern | pending with the record (own scripts run after the sign-off command) |
-| DRC, LVS, routing | clean | drc 3 of 3, lvs 7 of 7, routing 6 of 6 with 0 violations | drc 3 of 3, lvs 7 of 7, routing 6 of 6 | lvs 7 of 7; drc and routing pending with the record |
+| Run | a whole sign-off run with `--record` | [ECO level sign-off](runs/014-eco1-signoff.rst), commit `2299959` | [Six-stage sign-off](runs/010-s6-signoff.rst), commit `fac473e` | [1.3 GHz grade: sign-off](runs/018-s6-fast-signoff.rst), commit `b78be32`, clean clone |
+| Core clock | 1.2 GHz, the grade 1.3 GHz, in all four modes at SS, 0.63 V, 100 C with 5% OCV | met, worst setup slack +8.3 ps (capture mode), +26.1 ps functional (estimate) | met, worst setup slack +30.1 ps (estimate) | met at 769.2 ps, worst setup slack +24.2 ps in func, capture and mbist (estimate) |
+| Hold | met at SS and FF with 8 ps uncertainty | met, worst slack +8.8 ps at FF (estimate) | met, worst slack +8.8 ps at FF (estimate) | met, worst slack +8.4 ps at FF (estimate) |
+| Port budgets and clocks | as the locked limits give | sdc, clocks and constrained checks pass | sdc 40 of 40, clocks 44 of 44, constrained 33 of 33 items | sdc 40 of 40, clocks 44 of 44, constrained 33 of 33 items |
+| Capture-mode reset path | positive at SS in sign-off, at least 10 ps with six stages | +8.3 ps in sign-off, -4.9 ps in the flow's timer, which reads it about 13 ps low | +203.4 ps in sign-off, +270.4 ps in the flow's timer | +191.0 ps in the flow's timer; capture setup in sign-off +24.2 ps overall |
+| Power on the workload at SS | no bound | 80.74 mW (estimate) | 94.9 mW (estimate) | 102.0 mW (estimate; 102.8 mW expected) |
+| Static IR drop | 2.4% at the workload's power, 3% at 1.25 times | 1.55% VDD, 1.56% VSS (estimate) | 1.33% VDD (8.4 mV), 1.21% VSS (7.6 mV) (estimate) | 1.49% VDD (9.41 mV), 1.44% VSS (9.05 mV) (estimate) |
+| Throughput and latency | 1 packet per cycle, at most 15 cycles | 1.000 packets per cycle sustained, 13 cycles | 1.000 packets per cycle sustained, 15 cycles on every packet | 1.000 packets per cycle sustained at 1.3 GHz, 15 cycles |
+| Cells | about 52,000 (ceiling 104,000) | 48,092 synthesized, 56,589 placed | 58,728 synthesized without buffers and ties (58,777 with them), 67,606 placed ([Release 1.2](runs/015-release-1.2.rst)) | 59,786 synthesized, 67,795 placed with the spares, 67,095 without |
+| SLVT share | at most 32% | 0% | 0% ([Release 1.2](runs/015-release-1.2.rst)) | 4.3%, 2,900 of 67,095 cells, spares left out |
+| Spare cells | the grade only, 70 clusters of ten cells | none | none | 700 in 70 clusters of ten, grid and ties checked by `make check_floorplan` |
+| Outline | 2:1 at 47%, with six stages a die of 47,000 to 50,000 um2, the grade on the six-stage die | 283.50 x 141.75 um (40,186 um2) as released, 49.97% routed | 311.58 x 155.79 um (48,541.05 um2), 47.03% at the floorplan, 49.57% routed | the six-stage die, 311.58 x 155.79 um, ports, pins, pin order and outline unchanged (frozen 4 of 4), 49.39% routed |
+| Scan | 16 chains balanced within 1, hops at most 25 um, every chain shifts on the final netlist | as released (739 to 740 cells, longest hop 21.8 um, 52 lockup latches), chains unchanged, 16 of 16 shift | 905 cells each, longest hop 20.7 um, 59 lockup latches, 16 of 16 shift | 905 cells each, longest hop 22.6 um, 50 lockup latches, 16 of 16 shift |
+| Memory BIST | March C- on every macro through the TAP, final netlist | passes, also as the STIL file's pattern ([Release 1.2](runs/015-release-1.2.rst)) | passes on all twelve macros, also as the STIL file's pattern | passes at 769.2 ps, also as the STIL file's pattern (237 vectors, 0 mismatches) |
+| DRC, LVS, routing | clean | drc 3 of 3, lvs 7 of 7, routing 6 of 6 with 0 violations | drc 3 of 3, lvs 7 of 7, routing 6 of 6 | drc 3 of 3, lvs 7 of 7, routing 6 of 6 |
 | Equivalence | final netlist equal to the RTL | 11,887 of 11,887 registers, 413 of 413 outputs and 1,070 of 1,070 macro inputs proved against the patched RTL's netlist, the rtl check with 4 points on random runs (see below) | equiv and rtl pass, the rtl check with 4 points on random runs (see below) | equiv 6 of 6 and rtl 7 of 7, the rtl check with 4 points on random runs |
-| Bench | every run passes on the RTL and the final netlist | 12 runs, gate-level 24 of 24, and `error_slices` fails the released RTL on all 20 error cases | 12 runs, gate-level 24 of 24 | 12 runs at 769.2 ps (bench 17 of 17 items); gate-level pending with the record |
-| Coverage and mutants | 90% of lines and branches, 85% of 30 and 70% of 20 in control | 100% and 100%, 30 of 30 and 20 of 20 | 100% and 100%, 30 of 30 and 20 of 20 | coverage 3 of 3 (same RTL and bench as the six-stage part); mutants pending with the record |
+| Bench | every run passes on the RTL and the final netlist | 12 runs, gate-level 24 of 24, and `error_slices` fails the released RTL on all 20 error cases | 12 runs, gate-level 24 of 24 | 12 runs at 769.2 ps, gate-level 24 of 24 |
+| Coverage and mutants | 90% of lines and branches, 85% of 30 and 70% of 20 in control | 100% and 100%, 30 of 30 and 20 of 20 | 100% and 100%, 30 of 30 and 20 of 20 | 100% and 100%, 30 of 30 and 20 of 20 |
 | ECO edit | the specification's "ECO bounds" | 408 cells added (365 to 450), 0 removed, resized or moved, 850 nets rerouted (at most 1,620), ports, pins, outline, placement and clock trees unchanged | not applicable | not applicable; the grade's footprint check is the frozen row under Outline |
 
 ## What is closed and what is open
@@ -54,16 +54,16 @@ release bars, and so did the project's own scripts (reset path, feed points,
 routed floorplan, SLVT share, chain report, scan shift, four-state reset, memory
 BIST on the netlist and the STIL pattern). The static IR drop was closed by a
 dense M8 and M9 supply mesh fed under every bump pad
-([Bump mesh on M8 and M9](runs/006-bump-mesh.rst)). The grade is not signed
-off yet. Its layout closes 769.2 ps in the flow's timer and in every sign-off
-check that has ended so far, and the checks of its recorded run are listed in the
-grade's sign-off record.
+([Bump mesh on M8 and M9](runs/006-bump-mesh.rst)). The grade is signed off: its
+recorded run from a clean clone of commit `b78be32` ended in SIGNOFF PASS with 29
+checks, and every own script passed (run record "1.3 GHz grade: sign-off").
 
 Release 1.3 is not tagged. From a clean clone of commit `b78be32` the five-stage
 part, the ECO level and the six-stage part passed the release bars (SIGNOFF PASS,
 29, 30 and 29 checks, 21 of 21 figures within 2% of the record, every own script
-passed), with all four routed DEFs at their recorded hashes. The grade's recorded
-run and then its release run are still to end (run record "Release 1.3").
+passed), with all four routed DEFs at their recorded hashes. The grade's own
+release run, which compares it with the figures now recorded, has not been made
+(run record "Release 1.3").
 
 These items stay open:
 
@@ -112,10 +112,11 @@ recorded by the ECO level's run at commit `2299959` and the six-stage part's at
 commit `fac473e`, and are kept in `runs/signoff.csv`. Later commits add run
 records and documents, raise CI's job count (commit `620fa87`) and add the
 grade, and no level has been signed off on them yet. The grade's column comes
-from the grade's sign-off record: its first whole run failed the electrical check
-on the scan enable tree's slew, which the ECO stage of commit `b78be32` mends, and
-its recorded run from a clean clone of that commit was still under way when this
-README was written, with every check that had ended passing.
+from the grade's recorded run on a clean clone of commit `b78be32`, whose figures
+are in `runs/signoff.csv`. The grade's first whole run had failed the electrical
+check on the scan enable tree's slew, which the ECO stage of that commit mends
+(run record "1.3 GHz grade: sign-off"). Later commits add run records, documents
+and the two-lane `make signoff_levels`.
 
 CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit `b78be32`
 with the four levels in 26 minutes 46 seconds, while the release run's first
