@@ -30,7 +30,11 @@ What changed
 * ``make signoff_levels`` builds the layouts first and signs off in three lanes.
 
 Figures and the release run are in the run records "1.3 GHz grade: sign-off" and
-"Release 1.3".
+"Release 1.3". On a clean clone of commit ``b78be32`` the three released levels
+passed the release bars and the grade's recorded run ended in SIGNOFF PASS. The
+grade's release run has not been made, so release 1.3 is not tagged yet. To finish
+it, run ``make signoff LEVEL=gien_prs_s6_fast SIGNOFF_FLAGS=--release`` on a clean
+clone of the commit that holds the grade's recorded figures.
 
 Release 1.2
 -----------

@@ -988,3 +988,9 @@ cycle and 0.13 mW of leakage, 3.63 mW at 1.3 GHz, so 1.80 mW is added to each. T
 Static drop follows the current, so the six-stage part's measured 8.4 mV (1.33%)
 becomes about 9.1 mV (1.44%) on VDD, against 15.1 mV (2.4%). Each of the nine
 bumps of a net carries about 18 mA instead of 17 mA.
+
+The grade's recorded sign-off run measured 102.0 mW on the workload at SS, with
+55.1 mW in the macros and 1.9 mW of leakage, and a static drop of 9.41 mV (1.49%)
+on VDD and 9.05 mV (1.44%) on VSS, both at registers of stage 4 beside its macro
+column. The drop is 0.3 mV above the estimate, as in the six-stage part, whose
+measured worst also stood among the densest logic.
