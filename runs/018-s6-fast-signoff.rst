@@ -98,3 +98,10 @@ the core. The frozen check found 0 changes to ports, pins, pin order and outline
 against the six-stage part's routed DEF; its counts of cells added (5,578),
 removed (5,389), moved and resized are the grade's own placement and are not
 bounded.
+
+.. image:: images/gien_prs_s6_fast_small.png
+   :width: 640
+   :alt: The grade's routed layout below the supply mesh
+
+The routed layout below the supply mesh (``make routed_lower_picture
+LEVEL=gien_prs_s6_fast``, routed DEF ``d729af4c...``).
