@@ -58,6 +58,16 @@ def bench_files(cells, netlist, root):
     return files + [cells, netlist]
 
 
+def core_period(path):
+    """core_clk's period in ns from the design file, at which the bench runs."""
+    with open(path) as handle:
+        design = json.load(handle)
+    periods = [clock["period_ns"] for clock in design.get("clocks") or [] if clock.get("port") == "core_clk"]
+    if len(periods) != 1:
+        raise ValueError(f"{path} gives core_clk {len(periods)} periods, one wanted")
+    return float(periods[0])
+
+
 def design_defines(path):
     """The defines of the design file and of its bench, which must agree where both set a name."""
     with open(path) as handle:
@@ -139,6 +149,7 @@ def main():
     # Compile the package and bench with the level's defines, which must give the netlist's stage count
     try:
         entries, defines = design_defines(args.design)
+        period = core_period(args.design)
         facts = write_stil.read_rtl(os.path.join(args.root, "rtl"), defines)
         write_stil.match_stages(write_stil.Netlist(args.netlist), facts)
     except (ValueError, OSError) as error:
@@ -160,7 +171,9 @@ def main():
     driven = [value for value in scan_values(files, "scan_in") if not is_zero(value)]
     if driven:
         print(f"Netlist bench: note that the bench drives scan_in with {', '.join(driven)} while scan_en is 0")
-    plusargs = [f"+test={args.test}", f"+seed={args.seed}"]
+    # The bench runs core_clk at the level's period, which it prints, and the log must show it
+    print(f"Netlist bench: core_clk at {period:g} ns from {args.design}")
+    plusargs = [f"+test={args.test}", f"+seed={args.seed}", f"+period_ns={period:g}"]
     if args.test == "bist":
         if not args.stil:
             print("FAIL  the bist run takes its TAP sequences from a STIL file, and none was given")
