@@ -94,10 +94,11 @@ vt_share_final:
 	python3 scripts/vt_share.py $(FLOW_DIR)/final.def
 
 # Checks of every landing
-# The levels run side by side, each with its own build folder and THREADS threads, and six jobs in all
-# let a level's bench checks, flow and early checks overlap.
+# The levels run side by side, each with its own build folder and THREADS threads. The early checks take
+# the longest and wait for the flow, so each level starts its flow first, and eight jobs in all let its
+# bench checks run beside it at a lower priority (BENCH_NICE).
 ci: tables tables_catches stil_catches power_sources_catches
-	@$(MAKE) --no-print-directory -j 6 -O $(addprefix ci_level_,$(LEVELS))
+	@$(MAKE) --no-print-directory -j 8 -O $(addprefix ci_level_,$(LEVELS)) BENCH_NICE="nice -n 10"
 
 ci_level_%:
 	@$(MAKE) --no-print-directory ci_level LEVEL=$*
@@ -107,12 +108,15 @@ ci_level_%:
 # The 1.3 GHz grade has the six-stage part's RTL, bench and tables, so their coverage, mutants and bench
 # catches run once, at gien_prs_s6. The grade runs its own bench at 769.2 ps, its flow through placement
 # with the floorplan, Vt and spare checks, equivalence and the early checks.
+# make starts the prerequisites in this order as jobs come free: the early checks, with the flow that they
+# wait for, first.
 ifneq ($(ECO_LEVEL),)
-ci_level: eco_patch_catches eco_bench_catches bench early
+ci_level: early eco_patch_catches eco_bench_catches bench
 else ifneq ($(GRADE_LEVEL),)
-ci_level: bench check_floorplan vt_share flow_guards_catch spares_catches equiv early
+ci_level: early equiv bench check_floorplan vt_share flow_guards_catch spares_catches
 else
-ci_level: latency_catches overrun_catches fail_bits_catches bench ci_flow final_floorplan_catches equiv early $(if $(filter gien_prs,$(LEVEL)),equiv_catches)
+ci_level: early equiv bench ci_flow final_floorplan_catches $(if $(filter gien_prs,$(LEVEL)),equiv_catches) \
+          latency_catches overrun_catches fail_bits_catches
 endif
 
 # Compare the images that the table compiler wrote into $(1) with those committed in $(2), below the title line
@@ -217,8 +221,9 @@ fail_bits_catches:
 
 # Bench, coverage and mutants, design and lock through sign-off
 BENCH_CHECKS := lock,design,bench$(if $(GRADE_LEVEL),,$(comma)coverage$(comma)mutants)
+BENCH_NICE ?=
 bench: $(if $(ECO_LEVEL),eco_sources)
-	$(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+	$(BENCH_NICE) $(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed design in every mode
 # An ECO level's constraints on its synthesized netlist, since CI does not place it
