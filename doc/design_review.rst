@@ -325,8 +325,12 @@ it.
      - the README; :doc:`release`
    * - b
      - CI took 20 minutes 54 seconds against its aim of 20 minutes.
-     - The CI time of the grade's landing is given in the README.
-     - see the README's CI line
+     - The early checks, almost all exceptions audit, end the run, and they waited
+       for jobs that the bench and mutant runs held. CI now starts each level's flow
+       and early checks first, with eight jobs and the bench checks at a lower
+       priority: 18 minutes 1 second on a clean clone of commit ``d32294e``, against
+       26 minutes 46 seconds with the grade before.
+     - the README's CI paragraph; run record "Release 1.3"
    * - c
      - The README gave no cause for the four ``a_field_index[*][6]`` points that
        sign-off's rtl check leaves to its random runs.

@@ -27,14 +27,33 @@ What changed
   check in CI's floorplan check.
 * The STIL check accepts an inverter pair on ``scan_en``'s path, and counts the
   inverters on every SE pin.
-* ``make signoff_levels`` builds the layouts first and signs off in three lanes.
+* ``make signoff_levels`` builds the layouts first and signs off in two lanes.
 
-Figures and the release run are in the run records "1.3 GHz grade: sign-off" and
-"Release 1.3". On a clean clone of commit ``b78be32`` the three released levels
-passed the release bars and the grade's recorded run ended in SIGNOFF PASS. The
-grade's release run has not been made, so release 1.3 is not tagged yet. To finish
-it, run ``make signoff LEVEL=gien_prs_s6_fast SIGNOFF_FLAGS=--release`` on a clean
-clone of the commit that holds the grade's recorded figures.
+Release 1.3 is commit ``19adc4d`` (tag ``v1.3``). A clean clone of it on a new
+machine rebuilt the four layouts, every routed DEF with its recorded hash (the
+five-stage and six-stage parts' those of releases 1.1 and 1.2), and ``make
+signoff_levels SIGNOFF_FLAGS=--release`` ended in SIGNOFF PASS for the five-stage
+part, the ECO level, the six-stage part and the grade (29, 30, 29 and 30 checks),
+with 21 of 21 figures of each within 2% of its record and every own script passed,
+in 4 hours 23 minutes. The grade's figures were recorded by its run on a clean clone
+of commit ``b78be32`` (run records "1.3 GHz grade: sign-off" and "Release 1.3").
+
+Open items and limits of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The netlist BIST script of release 1.3 runs the bench at 833.3 ps on every level,
+  the grade's included. The simulation has no delays, so this changes no result;
+  from commit ``469ce46`` the script runs the level's period, and the grade's release
+  netlist passed at 769.2 ps with it. The STIL pattern check ran at 769.2 ps.
+* CI took 26 minutes 46 seconds with the grade on a clean clone of ``b78be32``,
+  above its aim of 20 minutes. From commit ``d32294e``, which starts each level's
+  flow and early checks first, it took 18 minutes 1 second (run record "Release 1.3").
+* The grade's top and bottom rows of spare clusters lie partly in sparse logic.
+* Sign-off's rtl check leaves four compare points to random runs on every level;
+  the README gives their cause.
+* Inherited from release 1.2: the STIL file's procedures are not simulated whole,
+  global routing starts with heavy overflow in its first pass, and the macros'
+  timing, power and IR rest on typical-only views, so those figures are estimates.
 
 Release 1.2
 -----------

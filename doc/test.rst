@@ -635,6 +635,13 @@ The pair keeps the enable's polarity, and the check counts the inverters on the
 way from ``scan_en`` to every SE pin and scan-out gate and refuses an odd count.
 The scan shift, reset, netlist BIST and STIL pattern simulations ran on the grade's
 netlist in its sign-off run (see the grade's sign-off record in the run records).
+Up to commit ``19adc4d`` the netlist BIST script ran the bench at its default
+``core_clk`` of 833.3 ps on every level, the grade's included, so the grade's netlist
+BIST in its sign-off and release runs was at 833.3 ps. From commit ``469ce46`` the
+script passes the period of the level's design file (``+period_ns``) and prints it.
+The simulation has no delays (``-nospecify``), so the period changes no result;
+the grade's release netlist passed the bist run at 0.7692 ns with it. The STIL
+pattern check runs at the grade's 769.2 ps in both cases.
 
 Running the netlist tests
 -------------------------

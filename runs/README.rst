@@ -181,11 +181,11 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - drc 3 of 3 items pass
      - 10,578.8 (sign-off figure); 4.3% SLVT; 700 spare cells
    * - :doc:`019-release-1.3`
-     - ``b78be32``, clean clone, four levels
-     - ``--release`` for the three released levels, SIGNOFF PASS; the grade's record run
-     - +9.1, +8.3 and +30.1 (estimates), within 2% of records 011, 014 and 010
+     - ``b78be32``, then ``19adc4d`` (tag ``v1.3``), clean clones, four levels
+     - ``--release`` on all four levels at ``19adc4d`` in one ``make signoff_levels``, SIGNOFF PASS for each
+     - +9.1, +8.3, +30.1 and +24.2 at 769.2 ps (estimates), within 2% of records 011, 014, 010 and 018
      - 0
-     - +8.8 for each (FF, estimates)
+     - +8.8, +8.8, +8.8 and +8.4 (FF, estimates)
      - as recorded
      - drc 3 of 3 items pass for each
-     - all four DEFs at their recorded hashes; the grade's release run not yet made
+     - all four DEFs at their recorded hashes; every own script passed

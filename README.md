@@ -13,7 +13,8 @@ SRAM macros, a 360-bit vector, 13 cycles) is release 1.1's routed five-stage par
 empty slice. The six-stage part `gien_prs_s6` (twelve macros, a 432-bit vector,
 15 cycles) runs at 1.2 GHz like the ECO level, and both form release 1.2. Its
 grade `gien_prs_s6_fast` runs `core_clk` at 1.3 GHz (769.2 ps) in the same
-footprint and carries spare cells. It is being built now for release 1.3.
+footprint and carries spare cells. Release 1.3 (commit `19adc4d`, tag `v1.3`)
+adds it to release 1.2's levels.
 
 <img src="runs/images/gien_prs_s6_small.png" alt="Routed six-stage layout below the supply mesh" width="640">
 
@@ -40,7 +41,7 @@ specification's macro power, so they are estimates.
 | Spare cells | the grade only, 70 clusters of ten cells | none | none | 700 in 70 clusters of ten, grid and ties checked by `make check_floorplan` |
 | Outline | 2:1 at 47%, with six stages a die of 47,000 to 50,000 um2, the grade on the six-stage die | 283.50 x 141.75 um (40,186 um2) as released, 49.97% routed | 311.58 x 155.79 um (48,541.05 um2), 47.03% at the floorplan, 49.57% routed | the six-stage die, 311.58 x 155.79 um, ports, pins, pin order and outline unchanged (frozen 4 of 4), 49.39% routed |
 | Scan | 16 chains balanced within 1, hops at most 25 um, every chain shifts on the final netlist | as released (739 to 740 cells, longest hop 21.8 um, 52 lockup latches), chains unchanged, 16 of 16 shift | 905 cells each, longest hop 20.7 um, 59 lockup latches, 16 of 16 shift | 905 cells each, longest hop 22.6 um, 50 lockup latches, 16 of 16 shift |
-| Memory BIST | March C- on every macro through the TAP, final netlist | passes, also as the STIL file's pattern ([Release 1.2](runs/015-release-1.2.rst)) | passes on all twelve macros, also as the STIL file's pattern | passes at 769.2 ps, also as the STIL file's pattern (237 vectors, 0 mismatches) |
+| Memory BIST | March C- on every macro through the TAP, final netlist | passes, also as the STIL file's pattern ([Release 1.2](runs/015-release-1.2.rst)) | passes on all twelve macros, also as the STIL file's pattern | passes on the final netlist, and as the STIL file's pattern at 769.2 ps (237 vectors, 0 mismatches); the netlist run of release 1.3 was at 833.3 ps, and at 769.2 ps from commit `469ce46` |
 | DRC, LVS, routing | clean | drc 3 of 3, lvs 7 of 7, routing 6 of 6 with 0 violations | drc 3 of 3, lvs 7 of 7, routing 6 of 6 | drc 3 of 3, lvs 7 of 7, routing 6 of 6 |
 | Equivalence | final netlist equal to the RTL | 11,887 of 11,887 registers, 413 of 413 outputs and 1,070 of 1,070 macro inputs proved against the patched RTL's netlist, the rtl check with 4 points on random runs (see below) | equiv and rtl pass, the rtl check with 4 points on random runs (see below) | equiv 6 of 6 and rtl 7 of 7, the rtl check with 4 points on random runs |
 | Bench | every run passes on the RTL and the final netlist | 12 runs, gate-level 24 of 24, and `error_slices` fails the released RTL on all 20 error cases | 12 runs, gate-level 24 of 24 | 12 runs at 769.2 ps, gate-level 24 of 24 |
@@ -49,21 +50,16 @@ specification's macro power, so they are estimates.
 
 ## What is closed and what is open
 
-For both released levels every check of the sign-off command passed with the
-release bars, and so did the project's own scripts (reset path, feed points,
-routed floorplan, SLVT share, chain report, scan shift, four-state reset, memory
-BIST on the netlist and the STIL pattern). The static IR drop was closed by a
-dense M8 and M9 supply mesh fed under every bump pad
-([Bump mesh on M8 and M9](runs/006-bump-mesh.rst)). The grade is signed off: its
-recorded run from a clean clone of commit `b78be32` ended in SIGNOFF PASS with 29
-checks, and every own script passed (run record "1.3 GHz grade: sign-off").
-
-Release 1.3 is not tagged. From a clean clone of commit `b78be32` the five-stage
-part, the ECO level and the six-stage part passed the release bars (SIGNOFF PASS,
-29, 30 and 29 checks, 21 of 21 figures within 2% of the record, every own script
-passed), with all four routed DEFs at their recorded hashes. The grade's own
-release run, which compares it with the figures now recorded, has not been made
-(run record "Release 1.3").
+Release 1.3 is signed off. On a clean clone of commit `19adc4d` (tag `v1.3`) on
+a new machine, `make signoff_levels SIGNOFF_FLAGS=--release` rebuilt the four
+layouts, each routed DEF with its recorded hash, and ended in SIGNOFF PASS for the
+five-stage part, the ECO level, the six-stage part and the grade (29, 30, 29 and 30
+checks, 21 of 21 figures of each within 2% of its record). Every own script passed
+on every level: reset path, feed points, routed floorplan, SLVT share, chain
+report, scan shift, four-state reset, memory BIST on the netlist and the STIL
+pattern (run record "Release 1.3"). The static IR drop was closed by a dense M8 and
+M9 supply mesh fed under every bump pad
+([Bump mesh on M8 and M9](runs/006-bump-mesh.rst)).
 
 These items stay open:
 
@@ -86,7 +82,11 @@ These items stay open:
 * No mutant of sign-off's draw lands on the ECO's new gates. Their test is the
   bench's `error_slices` run, which fails the released RTL
   (`make eco_bench_catches`).
-* CI takes 26 minutes 46 seconds with the grade, above its 20-minute aim (see below).
+* The netlist BIST script of release 1.3 ran the bench at 833.3 ps on every level,
+  the grade's included. The run has no delays, so the period changes no result;
+  from commit `469ce46` it runs at the level's period.
+* The grade's top and bottom rows of spare clusters lie partly where the logic is
+  sparse, so a metal-only change there has longer wires to its spares.
 * The six-stage part keeps release 1.1's slice rule until its next RTL release,
   and so does its grade, which is built from that RTL.
 * Global routing starts with heavy overflow in its first pass and ends at zero
@@ -102,27 +102,24 @@ The release notes list the other limits of the hand-off views and the STIL file.
 
 ## Where the figures come from
 
-The released columns are release 1.2, commit `a3b316a` (tag `v1.2`). A clean
-clone of it rebuilt the layouts, the routed DEFs of both parts with release 1.1's
-hashes and the ECO level's as recorded, and `make signoff_levels
-SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS for the five-stage part, the ECO
-level and the six-stage part (29, 30 and 29 checks) with every figure equal to
-the recorded one ([Release 1.2](runs/015-release-1.2.rst)). The figures were
-recorded by the ECO level's run at commit `2299959` and the six-stage part's at
-commit `fac473e`, and are kept in `runs/signoff.csv`. Later commits add run
-records and documents, raise CI's job count (commit `620fa87`) and add the
-grade, and no level has been signed off on them yet. The grade's column comes
-from the grade's recorded run on a clean clone of commit `b78be32`, whose figures
-are in `runs/signoff.csv`. The grade's first whole run had failed the electrical
-check on the scan enable tree's slew, which the ECO stage of that commit mends
-(run record "1.3 GHz grade: sign-off"). Later commits add run records, documents
-and the two-lane `make signoff_levels`.
+The columns are release 1.3, commit `19adc4d` (tag `v1.3`), whose release run
+([Release 1.3](runs/019-release-1.3.rst)) found every level's figures within 2% of
+the recorded ones in `runs/signoff.csv`. Those were recorded by the ECO level's run
+at commit `2299959`, the six-stage part's at commit `fac473e` and the grade's on a
+clean clone of commit `b78be32`; the first row names each run. The grade's first
+whole run had failed the electrical check on the scan enable tree's slew, which the
+ECO stage of `b78be32` mends (run record "1.3 GHz grade: sign-off"). Later commits
+change the netlist BIST script's period (`469ce46`), CI's scheduling and the
+documents, and nothing that a layout is built from.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit `b78be32`
-with the four levels in 26 minutes 46 seconds, while the release run's first
-layouts went on at low priority on the same machine. For the three released levels
-alone it had taken 20 minutes 54 seconds (commit `620fa87`). The early checks of
-the four levels run last and side by side, and they take most of the time.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit `d32294e`
+with the four levels in 18 minutes 1 second, at four threads a level, with nothing
+else running on the machine (run record "Release 1.3"). That commit starts each
+level's flow and early checks first and runs the bench checks beside them at a
+lower priority; before it, CI had taken 26 minutes 46 seconds on a clean clone of
+`b78be32` with the release's layouts running at low priority beside it. The early
+checks, nearly all of them the exceptions audit, end the run: 14 to 15 minutes for
+each placed level.
 
 The grade has the six-stage part's RTL, bench and tables, so CI runs their
 coverage, mutants and bench catches (latency, ring overrun and BIST fail bits)
@@ -180,6 +177,6 @@ never committed.
 ## Releases and documents
 
 The release notes, [Gien-PRS releases](doc/release.rst), hold the history of
-releases 1.0 to 1.2 with their figures, open items and rebuild steps. The
+releases 1.0 to 1.3 with their figures, open items and rebuild steps. The
 specification, interface, design review, integration notes and test guide are in
 `doc/`, and the run records in `runs/`.
