@@ -7,7 +7,7 @@ table-driven parse stages, and sends a header vector, the payload offset and the
 error bits east a fixed number of cycles later. Tables load over a daisy-chained
 configuration ring. Memory BIST (March C-) runs through an IEEE 1149.1 TAP, and
 every flop but the TAP's is on one of 16 scan chains. The block is built flat on
-ASAP7 from one RTL in three levels. The five-stage ECO level `gien_prs_eco1` (ten
+ASAP7 from one RTL in four levels. The five-stage ECO level `gien_prs_eco1` (ten
 SRAM macros, a 360-bit vector, 13 cycles) is release 1.1's routed five-stage part
 `gien_prs` with a functional ECO, after which a stage that sets an error sends an
 empty slice. The six-stage part `gien_prs_s6` (twelve macros, a 432-bit vector,
