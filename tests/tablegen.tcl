@@ -110,6 +110,9 @@ while {[gets $channel line] >= 0} {
             if {[dict get $header tag] < 0} {
                 fail "$where: header $name has no tag"
             }
+            if {[dict get $header tag] == 0} {
+                fail "$where: header $name has tag 0, which is reserved for no header parsed (use 1 to 255)"
+            }
             if {[dict get $header len_base] < 0} {
                 fail "$where: header $name has neither a length rule nor a fixed length"
             }
