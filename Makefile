@@ -17,9 +17,9 @@ SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: ci ci_level bench bench_sim latency_catches overrun_catches fail_bits_catches tables tables_catches early equiv \
         equiv_catches signoff signoff_levels own_checks final_floorplan final_floorplan_catches power_sources power_sources_catches reset_path
-# The ECO level follows the five-stage part, whose routed database it starts from, and the 1.3 GHz grade
-# follows the six-stage part, whose routed DEF holds its footprint
-LEVELS := gien_prs gien_prs_eco1 gien_prs_s6 gien_prs_s6_fast
+# Each ECO level follows the part whose routed database it starts from, and the 1.3 GHz grade follows the
+# six-stage part, whose routed DEF holds its footprint
+LEVELS := gien_prs gien_prs_eco1 gien_prs_s6 gien_prs_s6_fast gien_prs_s6_fast_eco1
 
 # Whole level from a clean checkout: layout to GDS, the sign-off command and the project's own scripts.
 # Every part runs even when an earlier one fails, and the target fails if any did.
@@ -32,14 +32,16 @@ signoff: layout $(if $(ECO_LEVEL),eco_sources $(SYNTH_DIR)/gien_prs.v) $(if $(GR
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
-# The layouts first, in the order that their databases need: the two parts side by side, then the ECO level
-# and the grade. The sign-off runs then go in lanes side by side, the ECO level after the part that it starts
-# from. Share the jobs out between the lanes, as in make signoff_levels SIGNOFF_JOBS=6. Each run holds about
-# 10 GB besides its jobs, and three lanes of four jobs reached the machine's 48 GB, so two lanes run.
-SIGNOFF_LANES := gien_prs+gien_prs_eco1 gien_prs_s6+gien_prs_s6_fast
+# The layouts first, in the order that their databases need: the two parts side by side, then the ECO on the
+# five-stage part and the grade, then the grade's metal-only ECO. The sign-off runs then go in lanes side by
+# side, each ECO level after the part that it starts from. Share the jobs out between the lanes, as in
+# make signoff_levels SIGNOFF_JOBS=5. Each run holds about 10 GB besides its jobs, and three lanes of four
+# jobs reached the machine's 48 GB, so two lanes run, of about 300 and 230 minutes.
+SIGNOFF_LANES := gien_prs+gien_prs_eco1+gien_prs_s6 gien_prs_s6_fast+gien_prs_s6_fast_eco1
 signoff_levels:
 	@$(MAKE) --no-print-directory -j 2 layout_level_gien_prs layout_level_gien_prs_s6
 	@$(MAKE) --no-print-directory -j 2 layout_level_gien_prs_eco1 layout_level_gien_prs_s6_fast
+	@$(MAKE) --no-print-directory layout_level_gien_prs_s6_fast_eco1
 	@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_LANES)) $(addprefix signoff_lane_,$(SIGNOFF_LANES))
 
 layout_level_%:
@@ -60,7 +62,7 @@ reset_path: $(FINAL_ODB)
 own_checks:
 	@status=0; \
 	for check in power_sources final_floorplan vt_share_final chain_report $(if $(ECO_LEVEL),chain_unchanged) \
-	        scan_shift reset_x netlist_bist stil_pattern; do \
+	        scan_shift reset_x netlist_bist stil_pattern $(if $(filter metal_eco,$(ECO_STAGE)),stil_version_catches); do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL: $$check"; status=1; }; \
 	done; exit $$status
 
@@ -77,9 +79,11 @@ power_sources_catches:
 	    echo "PASS: the feed point comparison caught the moved point"; \
 	else echo "FAIL: the feed point comparison failed for another reason"; cat $(BUILD)/power_sources_bad.log; exit 1; fi
 
+# The metal-only ECO's layout is the grade's, with the spares that the ECO stage lists wired into the logic
 final_floorplan:
 	python3 scripts/check_floorplan.py --routed --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.tsv \
-	    --cells $(FLOW_DIR)/scan_cells.tsv --settings flow/settings.tcl
+	    --cells $(FLOW_DIR)/scan_cells.tsv --settings flow/settings.tcl \
+	    $(if $(filter metal_eco,$(ECO_STAGE)),--level $(ECO_START_LEVEL) --used-spares $(FLOW_DIR)/used_spares.txt)
 
 # The routed check on the placed layout, which has no signal wires yet, must fail
 final_floorplan_catches: $(FLOW_DIR)/7_detail_place.odb
@@ -111,7 +115,7 @@ ci_level_%:
 # make starts the prerequisites in this order as jobs come free: the early checks, with the flow that they
 # wait for, first.
 ifneq ($(ECO_LEVEL),)
-ci_level: early eco_patch_catches eco_bench_catches bench
+ci_level: early eco_patch_catches $(if $(filter metal_eco,$(ECO_STAGE)),tag_rule_catches tag_image_catches,eco_bench_catches) bench
 else ifneq ($(GRADE_LEVEL),)
 ci_level: early equiv bench check_floorplan vt_share flow_guards_catch spares_catches
 else
@@ -135,8 +139,8 @@ tables:
 	@echo "PASS: the table images match the protocol graph"
 
 # A graph that overflows a table must be refused at seven and at six stages, and seven-deep images,
-# whose last stage leads on, must not pass for the six-deep ones
-tables_catches:
+# whose last stage leads on, must not pass for the six-deep ones. A header tagged 0 must be refused too.
+tables_catches: tag_graph_catches
 	@mkdir -p $(BUILD)/tables_bad
 	@for stages in 7 6; do \
 	    if tclsh tests/tablegen.tcl -stages $$stages tests/cases/protocol_graph_overflow.txt $(BUILD)/tables_bad \
@@ -262,7 +266,7 @@ RESET_X_PASS := Reset X: [0-9]+ samples, 0 failures
 LEVEL_DEFINES := $(addprefix --define ,$(RTL_DEFINES))
 
 .PHONY: scan_shift scan_shift_catches reset_x reset_x_catches netlist_bist chain_report chain_report_catches \
-        chain_unchanged chain_unchanged_catches \
+        chain_unchanged chain_unchanged_catches stil_version_catches \
         stil_catches stil_pattern stil_pattern_catches level_catches
 
 $(CELL_MODELS): tests/netlist_cells.py tests/models/tap_flops.v
@@ -271,7 +275,8 @@ $(CELL_MODELS): tests/netlist_cells.py tests/models/tap_flops.v
 # The STIL file for a netlist other than the final one, as in
 # make scan_shift TEST_NETLIST=build/flow/7_detail_place.v TEST_STIL=build/tests/placed.stil
 $(filter-out $(VIEWS_DIR)/gien_prs.stil,$(TEST_STIL)): $(TEST_NETLIST) $(TEST_CHAINS) $(STIL_SOURCES)
-	python3 scripts/write_stil.py --netlist $(TEST_NETLIST) --chains $(TEST_CHAINS) $(LEVEL_DEFINES) --constraints $(MODE_DIR) --out $@
+	python3 scripts/write_stil.py --netlist $(TEST_NETLIST) --chains $(TEST_CHAINS) $(LEVEL_DEFINES) --rtl $(LEVEL_RTL) \
+	    --constraints $(MODE_DIR) --out $@
 
 # Shift a pattern through every chain of the STIL file and check each cell in its order
 scan_shift: $(CELL_MODELS) $(TEST_STIL)
@@ -294,14 +299,14 @@ scan_shift_catches: $(CELL_MODELS) $(TEST_STIL)
 	else echo "FAIL: the scan shift did not catch the swapped scan inputs"; tail -5 $(TEST_DIR)/scan_shift_bad/run.log; exit 1; fi
 
 # No control output unknown after reset, from X on the RTL and on the netlist, whose TAP flops start at random
-reset_x: $(CELL_MODELS)
+reset_x: $(CELL_MODELS) $(if $(ECO_LEVEL),eco_sources)
 	python3 tests/simulate.py --out $(TEST_DIR)/reset_x/rtl --passing "$(RESET_X_PASS)" $(LEVEL_DEFINES) \
 	    --run "$(call SIM_CELLS_JOB,$(TEST_DIR)/reset_x/rtl/files.f,reset_x_tb)" \
 	    tests/reset_x_tb.sv $(RTL_FILES) $(CELL_MODELS) $(RAM_MODELS)
 	@status=0; for seed in $(RESET_X_SEEDS); do \
 	    python3 tests/simulate.py --out $(TEST_DIR)/reset_x/netlist_$$seed --passing "$(RESET_X_PASS)" $(LEVEL_DEFINES) \
 	        --run "$(call SIM_CELLS_JOB,$(TEST_DIR)/reset_x/netlist_$$seed/files.f,reset_x_tb)" --plusarg +seed=$$seed \
-	        tests/reset_x_tb.sv rtl/prs_pkg.sv $(CELL_MODELS) $(RAM_MODELS) $(TEST_NETLIST) || status=1; \
+	        tests/reset_x_tb.sv $(LEVEL_RTL)/prs_pkg.sv $(CELL_MODELS) $(RAM_MODELS) $(TEST_NETLIST) || status=1; \
 	done; exit $$status
 
 # A run that skips the TAP reset must fail on an unknown tap_tdo
@@ -381,7 +386,6 @@ chain_report:
 
 # An ECO adds no flop, so its chain report and hand-off chains must be those of the release it starts from,
 # below the headers, which name the level and files
-ECO_START_LEVEL := gien_prs
 define compare_chains
 if ! cmp -s <(tail -n +5 $(1)/scan_chains.rpt) <(tail -n +5 $(2)/scan_chains.rpt); then \
     echo "FAIL: the chain report of $(1) differs from that of $(2)"; diff <(tail -n +5 $(1)/scan_chains.rpt) <(tail -n +5 $(2)/scan_chains.rpt) | head -5; exit 1; \
@@ -408,6 +412,23 @@ chain_unchanged_catches: chain_unchanged
 	elif grep -q "^FAIL: the chain report of .* differs" $(TEST_DIR)/chain_unchanged_bad/run.log; then \
 	    echo "PASS: the chain comparison caught the longer hop"; \
 	else echo "FAIL: the chain comparison failed for another reason"; cat $(TEST_DIR)/chain_unchanged_bad/run.log; exit 1; fi
+
+# The metal-only ECO's STIL file must strobe its IDCODE 0x26A6_0001, and the grade's file, written from the
+# released package, 0x16A6_0001, which the ECO netlist would fail
+ECO_START_STIL := $(ECO_START)/../views/gien_prs.stil
+stil_version_catches: $(VIEWS_DIR)/gien_prs.stil
+	@[ "$(ECO_STAGE)" = metal_eco ] || { echo "FAIL: stil_version_catches runs at the metal-only ECO level"; exit 1; }
+	@$(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) $(ECO_START_STIL) > /dev/null
+	@mkdir -p $(TEST_DIR)/stil_version
+	@status=0; \
+	python3 tests/stil_idcode.py $(VIEWS_DIR)/gien_prs.stil --expect 0x26A60001 --not 0x16A60001 || status=1; \
+	python3 tests/stil_idcode.py $(ECO_START_STIL) --expect 0x16A60001 --not 0x26A60001 || status=1; \
+	if python3 tests/stil_idcode.py $(ECO_START_STIL) --expect 0x26A60001 > $(TEST_DIR)/stil_version/start.log; then \
+	    echo "FAIL: the grade's STIL file passed for the ECO level's IDCODE"; status=1; \
+	elif grep -q "^FAIL  tap_idcode strobes no 0x26A60001" $(TEST_DIR)/stil_version/start.log; then \
+	    echo "PASS: the grade's STIL file, from the released package, fails the ECO level's IDCODE"; \
+	else echo "FAIL: the IDCODE check failed the grade's file for another reason"; cat $(TEST_DIR)/stil_version/start.log; status=1; fi; \
+	exit $$status
 
 # Chains with four faults must fail on each
 chain_report_catches:

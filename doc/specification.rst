@@ -925,7 +925,13 @@ likely:
      - a changed constant
    * - two ``NAND2x1``, two ``NOR2x1``, one ``INVx2``, one ``AND2x2``
      - LVT
-     - a gate on a control or error path, such as the ECO of release 1.2
+     - A fix of a few dozen gates on control or error paths, a handful from each
+       cluster, close to the logic that it changes (about 20 um of wire), such as
+       gating the eight tag bits of each stage. The 70 clusters hold 70 AND2,
+       70 AO22, 140 NAND2, 140 NOR2, 70 INV and 70 BUFx4, and a stage band has
+       about ten clusters (ten AND2, ten AO22, twenty NAND2, twenty NOR2, ten INV
+       and ten BUFx4). A change across a whole data path, such as the 360 slice
+       gates of release 1.2, does not fit.
    * - ``AO22x1``
      - LVT
      - a two-way select or a gated merge
@@ -994,3 +1000,137 @@ The grade's recorded sign-off run measured 102.0 mW on the workload at SS, with
 on VDD and 9.05 mV (1.44%) on VSS, both at registers of stage 4 beside its macro
 column. The drop is 0.3 mV above the estimate, as in the six-stage part, whose
 measured worst also stood among the densest logic.
+
+Metal-only ECO on the 1.3 GHz grade
+-----------------------------------
+
+Level ``gien_prs_s6_fast_eco1`` is release 1.3's routed grade with one functional
+change and a new IDCODE, made from the grade's spare cells. Every base-layer cell,
+spare and filler stays where it is, and only metal and vias change.
+
+The rule
+~~~~~~~~
+
+A stage that sets an error (overrun, truncated or bad length) writes tag 0 in its
+slice. Its four fields are as before, so bytes past the packet still read as 0.
+The slices of earlier stages, ``out_payload_offset``, ``out_error``, the depth
+error (which clears no tag), the latency of 15 cycles and one packet per cycle at
+1.3 GHz are unchanged. Tag 0 already meant that a stage parsed no header. From this
+level on it is reserved: a table entry must not carry it, the table compiler
+refuses it, and a table that a host writes with it gives a slice that reads as a
+failed or absent header.
+
+The IDCODE's version field goes from 1 to 2, so the level reads 0x26A6_0001 where
+release 1.3's grade reads 0x16A6_0001.
+
+Logic
+~~~~~
+
+Stage *k*'s error register and its slice register load on the same edge, and a
+stage that is not live writes a zero slice. "Stage *k*'s error bits are all 0" is
+therefore false for exactly the stage that failed and for later stages, whose tags
+are already 0. The gate sits on each tag bit between stage *k*'s slice register
+and the first register of its delay line in the output unit. Both inputs come from
+registers, so every new path runs register to register in one cycle, and no path
+through the length adder changes. The RTL patch puts the same gate in the output
+unit, so equivalence compares the ECO netlist with the patched RTL register by
+register.
+
+The ECO stage finds every net by query in the grade's routed database. The scan
+flops have only QN, so each error register bit arrives inverted, and all four bits
+are kept (bit 3 too). Per stage, two NAND2 spares form "bits 0 or 1" and "bits 2
+or 3" from the QN pins, a NOR2 forms "no error", and an INV followed by the
+cluster's BUFx4 forms and drives "error". These five cells come from the cluster
+nearest the midpoint between the error registers and the tag registers.
+
+Every tag bit of stages 1 to 5 runs from the slice register's QN (the inverted
+tag) through an inverter to D of its delay register, in two bits of stage 3
+through a hold buffer as well. Each bit takes the nearest free spare of three
+forms, nearest by the sum of its distances to the two ends that it joins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output drives
+   * - ``NOR2x1``
+     - the inverted tag and "error"
+     - D of the delay register, in place of the inverter, for bits without a
+       hold buffer
+   * - ``AO22x1``, wired as an OR
+     - the inverted tag on A1 and A2, "error" on B1 and B2
+     - the inverter's input, so that the inverter and any hold buffer stay in
+       the path
+   * - ``AND2x2``
+     - the net that fed D, and "no error"
+     - D of the delay register
+
+A cluster holds two NOR2, one AO22 and one AND2, so a stage's eight gates take
+two to four clusters. The inverter whose delay register a NOR2 now drives keeps
+its input and drives no load.
+
+The last stage's tag bits reach ``out_vector[431:424]`` through NOR2 gates of
+the output register's clear, NOR(inverted tag, clear). One AO22 spare, wired as
+an OR of the clear net and "error", takes the place of the clear net on those
+eight gates, so the tag nets of stage 6 stay as they are and one cell does the
+work of eight. Its output stands about 18 um from the eight gates.
+
+IDCODE capture logic
+~~~~~~~~~~~~~~~~~~~~
+
+Bits 28 and 29 of the TAP's data register are plain flops whose D comes from one
+complex gate each. Bit 28's AO332 ORs the IDCODE capture term (capture state and
+IDCODE instruction) with the shift term from bit 29 and the hold term of bit 28.
+Bit 29's AO32 ORs the shift term from bit 30 with its own hold term, since
+version 1 puts a 0 there. The ECO moves the AO332's output to bit 29's D, its
+shift input to bit 30 and its hold input to bit 29, and the AO32's output to
+bit 28's D, its shift input to bit 29 and its hold input to bit 28. Bit 29 then
+captures 1 and bit 28 captures 0, with shift and hold as before, and no cell is
+used. The ECO stage checks each pin's net before it moves it and stops on any
+other structure.
+
+Plan of the edit
+~~~~~~~~~~~~~~~~
+
+``make metal_eco_plan LEVEL=gien_prs_s6_fast_eco1`` runs the ECO stage's queries
+and rewiring on the grade's routed database without routing or saving. It times
+the new nets with the placement's estimate of their wires, in the functional and
+shift modes at SS and FF. The plan uses 71 of the 700 spares: 30 for "error" and
+"no error" (five a stage), 40 tag gates and one AO22 for the last stage, in 18
+clusters. The IDCODE uses none. The worst new path has 47.4 ps of setup slack at
+SS (the last stage's clear through its AO22) and 32.1 ps of hold slack at FF. The
+longest new nets are the "error" and "no error" nets of stages 1, 3, 4 and 5, up to
+76 um from the error registers to the tag gates in the bands' lower rows. The
+tables below are generated from the plan's report, and the routed figures are in
+the ECO's run record.
+
+.. include:: metal_eco_plan.rst
+
+Bounds of the edit
+~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration holds the start's ports, pins, pin order, outline,
+placement, clock tree and base layers, and bounds these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - a metal-only change uses placed spares and changes no master, place or
+       orientation
+   * - ``nets_rerouted``
+     - at most 350
+     - the plan touches 175 nets (the tag, error and clear nets whose pins
+       change, the spares' tie and output nets, and five IDCODE nets), and as
+       many again are allowed for the router's moves of neighbouring wires. In
+       the five-stage ECO of release 1.2 the router moved 62 neighbours for 788
+       nets of the edit.
+
+Antennas are mended by the router's layer changes only. A diode would be a new
+cell, so the ECO stage stops on an antenna violation. A bound is moved only with
+a written cause.

@@ -9,6 +9,8 @@ SHELL := bash
 # build/eco1/src/, and starts from the five-stage part's routed database in build/flow/. The six-stage
 # part's 1.3 GHz grade, gien_prs_s6_fast, builds in build/s6_fast/ from the released RTL with its own mode
 # files in constraints/gien_prs_s6_fast/, and is checked against the six-stage part's routed database.
+# The grade's metal-only ECO, gien_prs_s6_fast_eco1, builds in build/s6_fast_eco1/ from its own patched
+# copy, and edits the grade's routed database in build/s6_fast/flow/ with the grade's mode files.
 LEVEL ?= gien_prs
 ECO_LEVEL :=
 GRADE_LEVEL :=
@@ -28,8 +30,13 @@ BUILD := build/s6_fast
 DESIGN_JSON := designs/gien_prs_s6_fast.json
 GRADE_LEVEL := gien_prs_s6_fast
 MODE_DIR := constraints/gien_prs_s6_fast
+else ifeq ($(LEVEL),gien_prs_s6_fast_eco1)
+BUILD := build/s6_fast_eco1
+DESIGN_JSON := designs/gien_prs_s6_fast_eco1.json
+ECO_LEVEL := gien_prs_s6_fast_eco1
+MODE_DIR := constraints/gien_prs_s6_fast
 else
-$(error LEVEL is $(LEVEL), expected gien_prs, gien_prs_s6, gien_prs_eco1 or gien_prs_s6_fast)
+$(error LEVEL is $(LEVEL), expected gien_prs, gien_prs_s6, gien_prs_eco1, gien_prs_s6_fast or gien_prs_s6_fast_eco1)
 endif
 RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines') or []))")
 SYNTH_DIR := $(BUILD)/synth
@@ -206,16 +213,27 @@ $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/11_eco.sum
 # then edits the release database into $(FLOW_DIR), which the GDS, pictures and checks read.
 ECO_DIR := eco/$(ECO_LEVEL)
 ECO_PATCHES := $(addprefix $(ECO_DIR)/,rtl.patch model.patch bench.patch)
-ECO_START := build/flow
 RELEASE_THREADS := 4
-FINAL_ODB := $(if $(ECO_LEVEL),$(FLOW_DIR)/12_functional_eco.odb,$(FLOW_DIR)/11_eco.odb)
+
+# Each ECO level's start level and stage: the five-stage ECO adds cells to the five-stage part, and the
+# grade's metal-only ECO rewires the grade's spare cells
+ifeq ($(ECO_LEVEL),gien_prs_s6_fast_eco1)
+ECO_START_LEVEL := gien_prs_s6_fast
+ECO_START := build/s6_fast/flow
+ECO_STAGE := metal_eco
+else
+ECO_START_LEVEL := gien_prs
+ECO_START := build/flow
+ECO_STAGE := functional_eco
+endif
+FINAL_ODB := $(if $(ECO_LEVEL),$(FLOW_DIR)/12_$(ECO_STAGE).odb,$(FLOW_DIR)/11_eco.odb)
 export ECO_START
 
-.PHONY: eco_sources release_db functional_eco eco_picture eco_patch_catches release_db_catches
+.PHONY: eco_sources release_db functional_eco metal_eco eco_picture eco_patch_catches release_db_catches
 
 eco_sources: $(SOURCE_ROOT)/applied
 release_db: $(FLOW_DIR)/release_db.sha256
-functional_eco: $(FLOW_DIR)/12_functional_eco.odb
+functional_eco metal_eco: $(FINAL_ODB)
 
 ifneq ($(ECO_LEVEL),)
 $(BUILD)/src.sum: $(RELEASED_RTL) $(sort $(shell find tb -type f)) $(ECO_PATCHES) scripts/apply_patches.sh FORCE
@@ -229,17 +247,28 @@ $(RTL_FILES) $(SOURCE_ROOT)/tb/files.f: $(SOURCE_ROOT)/applied ;
 # The release database and its hash, checked at every call
 $(FLOW_DIR)/release_db.sha256: FORCE
 	@mkdir -p $(dir $@)
-	@$(MAKE) --no-print-directory LEVEL=gien_prs THREADS=$(RELEASE_THREADS) ROUTE_THREADS=$(RELEASE_THREADS) eco
+	@$(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) THREADS=$(RELEASE_THREADS) ROUTE_THREADS=$(RELEASE_THREADS) eco
 	@scripts/check_release_hash.sh $(ECO_START)/final.def $(ECO_DIR)/release_final_def.sha256
 	@sha256sum $(ECO_START)/final.def > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_DIR)/12_functional_eco.sum: $(FLOW_DIR)/release_db.sha256 flow/functional_eco.tcl $(FLOW_CLOCKED)
+$(FLOW_DIR)/12_$(ECO_STAGE).sum: $(FLOW_DIR)/release_db.sha256 flow/$(ECO_STAGE).tcl $(FLOW_CLOCKED)
 	$(content_sum)
-$(FLOW_DIR)/12_functional_eco.odb: THREADS := $(ROUTE_THREADS)
-$(FLOW_DIR)/12_functional_eco.odb: $(FLOW_DIR)/12_functional_eco.sum
+$(FLOW_DIR)/12_$(ECO_STAGE).odb: THREADS := $(ROUTE_THREADS)
+$(FLOW_DIR)/12_$(ECO_STAGE).odb: $(FLOW_DIR)/12_$(ECO_STAGE).sum
 	@cp $(ECO_START)/scan_chains.tsv $(ECO_START)/scan_cells.tsv $(ECO_START)/power_sources.toml $(FLOW_DIR)/
-	$(call run_stage,functional_eco,12_functional_eco)
+	$(call run_stage,$(ECO_STAGE),12_$(ECO_STAGE))
+
+# The metal-only ECO's plan: the spares and nets that the stage wires, timed with the placement's estimate
+# of the new wires, without routing or saving. The specification's tables are written from it.
+.PHONY: metal_eco_plan
+metal_eco_plan: $(FLOW_DIR)/release_db.sha256 flow/metal_eco.tcl
+	@echo "Planning the metal-only ECO"
+	@ECO_PLAN=1 $(PNR_RUN) flow/metal_eco.tcl > $(FLOW_DIR)/12_metal_eco.plan.log 2>&1 || \
+	    { tail -30 $(FLOW_DIR)/12_metal_eco.plan.log; exit 1; }
+	@grep -h "^\(ECO\|Timing\): " $(FLOW_DIR)/12_metal_eco.plan.log
+	python3 scripts/eco_plan_tables.py $(FLOW_DIR)/12_metal_eco.plan.rpt --out doc/metal_eco_plan.rst \
+	    --source "make metal_eco_plan LEVEL=$(LEVEL) on the grade's routed database $$(cut -c1-8 $(ECO_DIR)/release_final_def.sha256)"
 endif
 
 # The 1.3 GHz grade's footprint is checked against the six-stage part's routed DEF of releases 1.1 and 1.2.
@@ -412,12 +441,14 @@ $(VIEWS_DIR)/scan_chains.def $(VIEWS_DIR)/scan_chains.rpt &: $(FLOW_DIR)/final.o
 	cp $(FLOW_DIR)/scan_chains.def $(FLOW_DIR)/scan_chains.rpt $(VIEWS_DIR)/
 
 # Scan chains, shift and capture procedures and the TAP sequences in STIL, checked against the netlist
-STIL_SOURCES := scripts/write_stil.py scripts/stil.py rtl/prs_pkg.sv rtl/prs_tap.sv rtl/prs_mbist.sv \
+# An ECO level's file takes the TAP's codes from its patched copy of the RTL, since its IDCODE may differ.
+LEVEL_RTL := $(if $(ECO_LEVEL),$(SOURCE_ROOT)/rtl,rtl)
+STIL_SOURCES := scripts/write_stil.py scripts/stil.py $(LEVEL_RTL)/prs_pkg.sv $(LEVEL_RTL)/prs_tap.sv $(LEVEL_RTL)/prs_mbist.sv \
     $(MODE_DIR)/shift.sdc $(MODE_DIR)/capture.sdc $(MODE_DIR)/mbist.sdc
 $(VIEWS_DIR)/gien_prs.stil: $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.tsv $(STIL_SOURCES)
 	@mkdir -p $(dir $@)
 	python3 scripts/write_stil.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.tsv \
-	    --constraints $(MODE_DIR) --out $@
+	    --rtl $(LEVEL_RTL) --constraints $(MODE_DIR) --out $@
 
 # Routed picture below the supply mesh, small enough to commit
 routed_lower_picture: $(FLOW_DIR)/gien_prs_routed_lower.png

@@ -4,6 +4,16 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FLOW_DIR)
 set synth_netlist $::env(SYNTH_DIR)/gien_prs.v
 
+# Levels
+# A metal-only ECO level keeps every setting of the level whose routed database it edits.
+array set base_levels {
+    gien_prs_s6_fast_eco1 gien_prs_s6_fast
+}
+set settings_level $::env(LEVEL)
+if {[info exists base_levels($settings_level)]} {
+    set settings_level $base_levels($settings_level)
+}
+
 # Mode files
 # A level with a folder of its own here reads every mode from it; the others read the released files in
 # constraints/. The 1.3 GHz grade's folder sets core_clk to 769.2 ps in func, capture and mbist.
@@ -11,8 +21,8 @@ array set mode_dirs {
     gien_prs_s6_fast constraints/gien_prs_s6_fast
 }
 set mode_dir constraints
-if {[info exists mode_dirs($::env(LEVEL))]} {
-    set mode_dir $mode_dirs($::env(LEVEL))
+if {[info exists mode_dirs($settings_level)]} {
+    set mode_dir $mode_dirs($settings_level)
 }
 proc mode_sdc {mode} {
     global mode_dir
@@ -47,7 +57,7 @@ lappend liberty_files $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
 # paths with the built tree.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICG*}
 set slvt_levels {gien_prs_s6_fast}
-set slvt_after_tree [expr {$::env(LEVEL) in $slvt_levels}]
+set slvt_after_tree [expr {$settings_level in $slvt_levels}]
 
 # Floorplan
 set utilization 0.47
@@ -63,8 +73,8 @@ array set outlines {
 }
 set outline_rows {}
 set outline_sites {}
-if {[info exists outlines($::env(LEVEL))]} {
-    lassign $outlines($::env(LEVEL)) outline_rows outline_sites
+if {[info exists outlines($settings_level)]} {
+    lassign $outlines($settings_level) outline_rows outline_sites
 }
 set macro_halo 2.0
 set edge_band_share 0.5
@@ -80,8 +90,8 @@ set mesh_offset 0.28
 # Pitch of M6 straps over the macros for a level that thins them; the others keep the core grid's 5.4 um
 array set macro_m6_pitches {}
 set macro_m6_pitch {}
-if {[info exists macro_m6_pitches($::env(LEVEL))]} {
-    set macro_m6_pitch $macro_m6_pitches($::env(LEVEL))
+if {[info exists macro_m6_pitches($settings_level)]} {
+    set macro_m6_pitch $macro_m6_pitches($settings_level)
 }
 
 # Taps
@@ -96,8 +106,8 @@ array set gates_at_pins {
     gien_prs_s6_fast {in_valid u_ingress.u_gate_input.u_icg}
 }
 set gate_at_pin {}
-if {[info exists gates_at_pins($::env(LEVEL))]} {
-    set gate_at_pin $gates_at_pins($::env(LEVEL))
+if {[info exists gates_at_pins($settings_level)]} {
+    set gate_at_pin $gates_at_pins($settings_level)
 }
 
 # Spare cells
@@ -120,9 +130,9 @@ array set spare_mixes {
 }
 set spare_grid {}
 set spare_mix {}
-if {[info exists spare_grids($::env(LEVEL))]} {
-    set spare_grid $spare_grids($::env(LEVEL))
-    set spare_mix $spare_mixes($::env(LEVEL))
+if {[info exists spare_grids($settings_level)]} {
+    set spare_grid $spare_grids($settings_level)
+    set spare_mix $spare_mixes($settings_level)
 }
 
 # Scan

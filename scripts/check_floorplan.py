@@ -450,7 +450,7 @@ def spare_points(spares, macro_boxes, halo, core):
     return points
 
 
-def check_spares(report, design, sizes, settings, spares, macro_boxes, core, lefs, def_path):
+def check_spares(report, design, sizes, settings, spares, macro_boxes, core, lefs, def_path, used):
     halo = float(settings["macro_halo"])
     points = spare_points(spares, macro_boxes, halo, core)
     size = sum(count for _, _, count in spares["mix"])
@@ -511,8 +511,19 @@ def check_spares(report, design, sizes, settings, spares, macro_boxes, core, lef
             cell_pins.setdefault(instance, []).append((pin, net))
     untied = []
     driven = []
+    wired = []
+    unknown = sorted(name for name in used if name not in expected)
     for name, (master, _, low) in sorted(expected.items()):
         if name not in found:
+            continue
+        if name in used:
+            # A used spare takes every input from the logic and drives a load
+            for pin in sorted(inputs[master]):
+                net = pin_nets.get((name, pin))
+                if net is None or net == low:
+                    wired.append(f"{name}/{pin} on {net or 'no net'}")
+            if not any(pin not in inputs[master] and len(nets[net]) > 1 for pin, net in cell_pins.get(name, [])):
+                wired.append(f"{name} drives no load")
             continue
         if name.endswith("_tielo0"):
             if pin_nets.get((name, "L")) != low:
@@ -525,9 +536,14 @@ def check_spares(report, design, sizes, settings, spares, macro_boxes, core, lef
         for pin, net in cell_pins.get(name, []):
             if pin not in inputs[master] and len(nets[net]) > 1:
                 driven.append(f"{name}/{pin} drives {net}")
-    report.check(not untied, "every spare input on its cluster's TIELO net" +
+    if used:
+        report.check(not unknown, f"{len(used)} spare cells used by the ECO, {len(expected) - len(used)} left" +
+                     (f": {len(unknown)} named that the grid lacks, such as {unknown[0]}" if unknown else ""))
+        report.check(not wired, "every used spare input on a logic net and every used spare driving a load" +
+                     (f": {len(wired)} not, such as {wired[0]}" if wired else ""))
+    report.check(not untied, "every spare input on its cluster's TIELO net" + (", used spares aside" if used else "") +
                  (f": {len(untied)} not, such as {untied[0]}" if untied else ""))
-    report.check(not driven, "every other spare output open" +
+    report.check(not driven, "every other spare output open" + (", used spares aside" if used else "") +
                  (f": {len(driven)} not, such as {driven[0]}" if driven else ""))
 
 
@@ -541,6 +557,7 @@ def main():
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--level", default=os.environ.get("LEVEL"),
                         help="the level, whose spare cells the settings may give; $LEVEL by default")
+    parser.add_argument("--used-spares", help="file of the spare cells that an ECO wired, one name a line")
     args = parser.parse_args()
     if not args.level:
         parser.error("give the level with --level or LEVEL, since the settings key spare cells by level")
@@ -561,8 +578,18 @@ def main():
         pin_layers = check_pins(report, design, macro_boxes)
         check_layers(report, design, settings, pin_layers, args.routed)
     check_chains(report, design, sizes, settings, args.chains, args.cells)
+    used = set()
+    if args.used_spares:
+        with open(args.used_spares) as lines:
+            used = {line.strip() for line in lines if line.strip()}
+        if not used:
+            print(f"FAIL  {args.used_spares} names no spare cell")
+            return 1
+        if not spares:
+            print(f"FAIL  the settings give level {args.level} no spare cells, and {args.used_spares} names {len(used)}")
+            return 1
     if spares and core:
-        check_spares(report, design, sizes, settings, spares, macro_boxes, core, lefs, args.def_path)
+        check_spares(report, design, sizes, settings, spares, macro_boxes, core, lefs, args.def_path, used)
 
     if report.failures:
         print(f"Floorplan check: {report.failures} failures")
