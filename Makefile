@@ -16,7 +16,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: ci ci_level bench bench_sim latency_catches overrun_catches fail_bits_catches tables tables_catches early equiv \
-        equiv_catches signoff signoff_levels own_checks final_floorplan final_floorplan_catches power_sources power_sources_catches reset_path
+        equiv_catches signoff signoff_levels own_checks final_floorplan final_floorplan_catches used_spares_catches power_sources \
+        power_sources_catches reset_path
 # Each ECO level follows the part whose routed database it starts from, and the 1.3 GHz grade follows the
 # six-stage part, whose routed DEF holds its footprint
 LEVELS := gien_prs gien_prs_eco1 gien_prs_s6 gien_prs_s6_fast gien_prs_s6_fast_eco1
@@ -62,7 +63,7 @@ reset_path: $(FINAL_ODB)
 own_checks:
 	@status=0; \
 	for check in power_sources final_floorplan vt_share_final chain_report $(if $(ECO_LEVEL),chain_unchanged) \
-	        scan_shift reset_x netlist_bist stil_pattern $(if $(filter metal_eco,$(ECO_STAGE)),stil_version_catches); do \
+	        scan_shift reset_x netlist_bist stil_pattern $(if $(filter metal_eco,$(ECO_STAGE)),used_spares_catches stil_version_catches); do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL: $$check"; status=1; }; \
 	done; exit $$status
 
@@ -84,6 +85,22 @@ final_floorplan:
 	python3 scripts/check_floorplan.py --routed --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.tsv \
 	    --cells $(FLOW_DIR)/scan_cells.tsv --settings flow/settings.tcl \
 	    $(if $(filter metal_eco,$(ECO_STAGE)),--level $(ECO_START_LEVEL) --used-spares $(FLOW_DIR)/used_spares.txt)
+
+# The routed check must fail when the ECO's list of used spares names a spare that still sits on its tie
+USED_SPARES_BAD := $(BUILD)/tests/used_spares_bad
+used_spares_catches:
+	@[ "$(ECO_STAGE)" = metal_eco ] || { echo "FAIL: used_spares_catches runs at the metal-only ECO level"; exit 1; }
+	@mkdir -p $(USED_SPARES_BAD)
+	@{ cat $(FLOW_DIR)/used_spares.txt; echo spare_0_0_nand0; } > $(USED_SPARES_BAD)/used_spares.txt
+	@if grep -qx spare_0_0_nand0 $(FLOW_DIR)/used_spares.txt; then \
+	    echo "FAIL: spare_0_0_nand0 is used, so it can't stand for an unused spare"; exit 1; fi
+	@python3 scripts/check_floorplan.py --routed --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/scan_chains.tsv \
+	    --cells $(FLOW_DIR)/scan_cells.tsv --settings flow/settings.tcl --level $(ECO_START_LEVEL) \
+	    --used-spares $(USED_SPARES_BAD)/used_spares.txt > $(USED_SPARES_BAD)/run.log 2>&1 || true
+	@if grep -q "^FAIL  every used spare input on a logic net and every used spare driving a load: 3 not, such as spare_0_0_nand0/A on spare_0_0_low" \
+	        $(USED_SPARES_BAD)/run.log && [ "$$(grep -c '^FAIL ' $(USED_SPARES_BAD)/run.log)" = 1 ]; then \
+	    echo "PASS: the routed floorplan check caught a used spare left on its tie"; \
+	else echo "FAIL: the routed floorplan check passed a used spare left on its tie"; grep "^FAIL" $(USED_SPARES_BAD)/run.log; exit 1; fi
 
 # The routed check on the placed layout, which has no signal wires yet, must fail
 final_floorplan_catches: $(FLOW_DIR)/7_detail_place.odb

@@ -13,6 +13,7 @@ SHELL := bash
 # copy, and edits the grade's routed database in build/s6_fast/flow/ with the grade's mode files.
 LEVEL ?= gien_prs
 ECO_LEVEL :=
+ECO_STAGE :=
 GRADE_LEVEL :=
 MODE_DIR := constraints
 ifeq ($(LEVEL),gien_prs)
@@ -25,6 +26,7 @@ else ifeq ($(LEVEL),gien_prs_eco1)
 BUILD := build/eco1
 DESIGN_JSON := designs/gien_prs_eco1.json
 ECO_LEVEL := gien_prs_eco1
+ECO_STAGE := functional_eco
 else ifeq ($(LEVEL),gien_prs_s6_fast)
 BUILD := build/s6_fast
 DESIGN_JSON := designs/gien_prs_s6_fast.json
@@ -34,6 +36,7 @@ else ifeq ($(LEVEL),gien_prs_s6_fast_eco1)
 BUILD := build/s6_fast_eco1
 DESIGN_JSON := designs/gien_prs_s6_fast_eco1.json
 ECO_LEVEL := gien_prs_s6_fast_eco1
+ECO_STAGE := metal_eco
 MODE_DIR := constraints/gien_prs_s6_fast
 else
 $(error LEVEL is $(LEVEL), expected gien_prs, gien_prs_s6, gien_prs_eco1, gien_prs_s6_fast or gien_prs_s6_fast_eco1)
@@ -180,7 +183,7 @@ eco: $(FLOW_DIR)/11_eco.odb
 gds: $(FLOW_DIR)/final.gds
 routed_picture: $(FLOW_DIR)/gien_prs_routed.png
 congestion_picture: $(FLOW_DIR)/gien_prs_congestion.png $(FLOW_DIR)/gien_prs_demand.png
-layout: gds routed_picture $(if $(ECO_LEVEL),eco_picture)
+layout: gds routed_picture $(if $(ECO_LEVEL),$(if $(filter metal_eco,$(ECO_STAGE)),spare_picture,eco_picture))
 
 $(FLOW_DIR)/8_cts.sum: $(FLOW_DIR)/7_detail_place.odb flow/cts.tcl $(FLOW_CLOCKED) FORCE
 	$(content_sum)
@@ -215,16 +218,14 @@ ECO_DIR := eco/$(ECO_LEVEL)
 ECO_PATCHES := $(addprefix $(ECO_DIR)/,rtl.patch model.patch bench.patch)
 RELEASE_THREADS := 4
 
-# Each ECO level's start level and stage: the five-stage ECO adds cells to the five-stage part, and the
-# grade's metal-only ECO rewires the grade's spare cells
+# Each ECO level's start: the five-stage ECO adds cells to the five-stage part, and the grade's metal-only
+# ECO rewires the grade's spare cells
 ifeq ($(ECO_LEVEL),gien_prs_s6_fast_eco1)
 ECO_START_LEVEL := gien_prs_s6_fast
 ECO_START := build/s6_fast/flow
-ECO_STAGE := metal_eco
 else
 ECO_START_LEVEL := gien_prs
 ECO_START := build/flow
-ECO_STAGE := functional_eco
 endif
 FINAL_ODB := $(if $(ECO_LEVEL),$(FLOW_DIR)/12_$(ECO_STAGE).odb,$(FLOW_DIR)/11_eco.odb)
 export ECO_START

@@ -11,6 +11,14 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 def_path = os.environ["SPARE_PICTURE_DEF"]
 png_path = os.environ["SPARE_PICTURE"]
 
+# Read the spare cells that an ECO wired, if given
+used_names = set()
+if os.environ.get("SPARE_PICTURE_USED"):
+    with open(os.environ["SPARE_PICTURE_USED"]) as used_file:
+        used_names = {line.strip() for line in used_file if line.strip()}
+    if not used_names:
+        sys.exit(f"{os.environ['SPARE_PICTURE_USED']} names no spare cell")
+
 # Read the cell and macro sizes from the kit's LEFs
 sizes = {}
 lefs = [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")] + ["fakeram_256x128.lef", "fakeram_256x64.lef"]
@@ -32,6 +40,7 @@ die = None
 cells = []
 macros = []
 spares = []
+used = []
 clusters = {}
 with open(def_path) as def_file:
     for line in def_file:
@@ -50,7 +59,10 @@ with open(def_path) as def_file:
         x, y = int(match.group(3)) / units, int(match.group(4)) / units
         box = db.DBox(x, y, x + width, y + height)
         spare = re.match(r"(spare_\d+_\d+)_", name)
-        if spare:
+        if spare and name in used_names:
+            used.append(box)
+            clusters[spare.group(1)] = clusters.get(spare.group(1), db.DBox()) + box
+        elif spare:
             spares.append(box)
             clusters[spare.group(1)] = clusters.get(spare.group(1), db.DBox()) + box
         elif master.startswith("fakeram"):
@@ -59,8 +71,10 @@ with open(def_path) as def_file:
             cells.append(box)
 if die is None or not spares:
     sys.exit(f"no spare cells in {def_path}")
-print(f"Picture: {len(spares)} spare cells in {len(clusters)} clusters among {len(cells)} cells and "
-      f"{len(macros)} macros of {def_path}", flush=True)
+if len(used) != len(used_names):
+    sys.exit(f"{len(used_names)} used spare cells named, {len(used)} found in {def_path}")
+print(f"Picture: {len(spares) + len(used)} spare cells, {len(used)} of them used, in {len(clusters)} clusters among "
+      f"{len(cells)} cells and {len(macros)} macros of {def_path}", flush=True)
 
 # Draw the cells, the macros and the spare cells, each on a layer of their own
 # Each cluster is framed as well, since its cells are too small to see at the die's scale.
@@ -76,6 +90,9 @@ layers = [
     ("cells", cells, 0xb0b0b0, 0),
     ("macros", macros, 0x4060a0, 0),
     ("spare cells", spares, 0xff00ff, 0),
+    ("used spare cells", used, 0x00a000, 0),
+    ("used spare clusters", [box.enlarged(2.5, 2.5) for name, box in clusters.items()
+                             if any(box.contains(cell.center()) for cell in used)], 0x00a000, 1),
     ("spare clusters", [box.enlarged(1.5, 1.5) for box in clusters.values()], 0xff00ff, 1),
 ]
 for number, (title, boxes, color, dither) in enumerate(layers):
@@ -88,7 +105,7 @@ for number, (title, boxes, color, dither) in enumerate(layers):
     properties.fill_color = color
     properties.frame_color = color
     properties.dither_pattern = dither
-    properties.width = 2 if title == "spare clusters" else 0
+    properties.width = 2 if title.endswith("clusters") else 0
     view.insert_layer(view.end_layers(), properties)
 
 view.max_hier()

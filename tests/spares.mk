@@ -33,11 +33,14 @@ spares_catches:
 
 # Picture of the placed layout with the spare cells, or of the final one with SPARE_PICTURE_DEF=$(FLOW_DIR)/final.def.
 # It draws the DEF as it stands, so that asking for the picture never starts a layout run.
-SPARE_PICTURE_DEF ?= $(FLOW_DIR)/7_detail_place.def
+# The metal-only ECO's picture is of its final layout, with the spares that it wired in green.
+SPARE_PICTURE_DEF ?= $(if $(filter metal_eco,$(ECO_STAGE)),$(FLOW_DIR)/final.def,$(FLOW_DIR)/7_detail_place.def)
+SPARE_PICTURE_USED ?= $(if $(filter metal_eco,$(ECO_STAGE)),$(FLOW_DIR)/used_spares.txt)
 SPARE_PICTURE ?= $(basename $(SPARE_PICTURE_DEF))_spares.png
 spare_picture: $(SPARE_PICTURE)
-$(SPARE_PICTURE): $(SPARE_PICTURE_DEF) flow/spare_picture.py
+$(SPARE_PICTURE): $(SPARE_PICTURE_DEF) $(SPARE_PICTURE_USED) flow/spare_picture.py
 	@echo "Drawing the spare cells of $(SPARE_PICTURE_DEF)"
-	@SPARE_PICTURE_DEF=$(SPARE_PICTURE_DEF) SPARE_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/spare_picture.py \
+	@SPARE_PICTURE_DEF=$(SPARE_PICTURE_DEF) SPARE_PICTURE=$@ SPARE_PICTURE_USED=$(SPARE_PICTURE_USED) \
+	    QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/spare_picture.py \
 	    > $(basename $@).log 2>&1 || { tail -30 $(basename $@).log; exit 1; }
 	@grep -h "^Picture: " $(basename $@).log
