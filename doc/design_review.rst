@@ -5,10 +5,12 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it with the kit's Liberty and LEF figures. A second
 review of the plan followed and added cases S1 to S6, the plan of the six-stage
 derivative added cases D1 to D5, the plan of the first functional ECO added
-cases E1 to E4, and the plan of the 1.3 GHz grade added cases F1 to F6, which
-are in their own section below. Each row gives the failing
-case, its severity, the fix that the specification now carries, and the bench run
-or run record that covers it. Bench runs are named by their ``+test=`` value.
+cases E1 to E4, the plan of the 1.3 GHz grade added cases F1 to F6, and the plan
+of the metal-only ECO on the grade added cases G1 to G4. The grade's and the ECO's
+cases are in their own sections below, each with the findings on the release
+that came before. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the bench run or run record that covers it. Bench
+runs are named by their ``+test=`` value.
 
 .. list-table::
    :header-rows: 1
@@ -341,3 +343,120 @@ it.
        constant from an arbitrary start state.
      - the README's "What is closed and what is open" section; the sign-off
        command's rtl report of the release 1.2 run
+
+Metal-only ECO on the 1.3 GHz grade
+-----------------------------------
+
+Plan of the ECO
+~~~~~~~~~~~~~~~
+
+The plan of ``gien_prs_s6_fast_eco1`` was worked against the grade's signed-off
+layout, its spare cells and the scripts that sign a level off. The ECO is made
+from the grade's spare cells with every base-layer cell frozen. A stage that sets
+an error writes tag 0 in its slice, tag 0 is reserved for "no header parsed", and
+the IDCODE version goes from 1 to 2. The rows have the same form as those above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The level's own test scripts would have checked the old IDCODE. The STIL
+       writer, the STIL pattern, the netlist BIST and the four-state reset test
+       take ``IDCODE_VALUE`` from the released ``rtl/prs_pkg.sv``
+       (0x16A6_0001), while the ECO netlist shifts out 0x26A6_0001. All four
+       would fail on bits 28 and 29, and the hand-off STIL file would fail every
+       good die.
+     - serious
+     - Every own script of the level reads the RTL of the patched copy. A catch
+       shows the ECO level's STIL file expecting 0x26A6_0001 and the grade's
+       0x16A6_0001.
+     - ``make stil_version_catches LEVEL=gien_prs_s6_fast_eco1``; the level's
+       netlist BIST, STIL pattern and four-state reset runs in ``make signoff
+       LEVEL=gien_prs_s6_fast_eco1``
+   * - G2
+     - Tag 0 was called reserved, but nothing reserved it and the bench wrote
+       it. The interface gave the tag no reserved value, the table compiler took
+       0 to 255, and the bench's random graphs drew tags from 0 to 255. At 384
+       random entries a run, about 78% of seeds load a reachable entry with tag
+       0, and a clean parse of that entry looks like a failed header.
+     - moderate
+     - The level's interface and integration notes reserve tag 0 and say what an
+       entry with tag 0 gives. The table compiler refuses tag 0. The patched
+       bench draws tags from 1 to 255 and stops on a loaded table that has a
+       reachable entry with tag 0.
+     - the table compiler's catch in ``make tables_catches``; the patched bench's
+       ``tag_rule`` run, and ``make tag_rule_catches tag_image_catches
+       LEVEL=gien_prs_s6_fast_eco1``
+   * - G3
+     - Release 1.4 would have signed off one level of five. The requirements
+       count the design as signed off only when one run passes at every level,
+       and the ECO changes makefiles and test rules that the checks of every
+       level use.
+     - moderate
+     - The level's sign-off run with ``--record`` goes in one session. The
+       ``--release`` run of all five levels follows from a clean clone in a
+       later session, in two lanes.
+     - the release record of release 1.4, not yet run
+   * - G4
+     - A planned bound of 30 um of wire cannot hold for the "no error" nets. A
+       stage's eight tag gates take one AND2 and one AO22 from each of four
+       clusters, which spreads each net over about 51 um of tree, and the last
+       stage's ``out_vector`` registers stand 28 um or more from the nearest row
+       of clusters.
+     - minor
+     - Each tag bit takes the nearest free NOR2, AO22 or AND2, in the form that
+       fits the polarity of the nets that it joins, so that two to four
+       clusters serve a stage. Each stage's "error" net is driven through its
+       cluster's ``BUFx4``. The last stage's tag nets stay as they are, and one
+       AO22 joins "error" to the clear term of their ``out_vector`` gates. The
+       length and slack of every new net were stated before the first ECO run.
+     - the specification's "Metal-only ECO on the 1.3 GHz grade" section; the
+       run record of the ECO
+
+Release 1.3
+~~~~~~~~~~~
+
+Four findings concern release 1.3 as released. Each row gives what is done about
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 39 21
+
+   * - No.
+     - Finding
+     - Action
+     - Covered by
+   * - d
+     - The specification's spare cells were offered for "a gate on a control or
+       error path, such as the ECO of release 1.2". That ECO took 360 AND2,
+       5 AND4 and 43 buffers, which 700 spare cells cannot supply.
+     - The spare table now gives the size of fix that the spares serve: a few
+       dozen gates on control or error paths, a handful from each cluster,
+       close to the logic that they change.
+     - the specification's "Spare cells" section of the grade
+   * - e
+     - The README had grown to 182 lines, and its table cells read as
+       paragraphs.
+     - The README is cut to one table of targets and results with short cells,
+       one column for each level with a measured result, and leaves the details
+       to the run records.
+     - the README
+   * - f
+     - The five-stage ECO level ``gien_prs_eco1`` kept IDCODE 0x16A5_0001, so
+       the TAP cannot tell release 1.2's slice rule from release 1.1's.
+     - Listed as a known limit in the interface guide and the release notes. The
+       released levels are unchanged.
+     - :doc:`interface`, "TAP"; :doc:`release`
+   * - g
+     - Stage 0's four ``a_field_index[*][6]`` scan flops always load 0, so these
+       cells serve no function.
+     - Listed for the six-stage part's next RTL release. The released levels are
+       unchanged.
+     - :doc:`release`; the README's "What is closed and what is open" section

@@ -778,7 +778,7 @@ clusters of ten on a grid over the logic, and each cluster holds the same cells:
      - an inversion
    * - ``spare_<c>_<r>_and0``
      - ``AND2x2_ASAP7_75t_L``
-     - a gating term, such as the ECO of release 1.2
+     - a gating term on a control or error path
    * - ``spare_<c>_<r>_ao0``
      - ``AO22x1_ASAP7_75t_L``
      - a two-way select or a gated merge
@@ -805,6 +805,40 @@ the footprint and the base layers do not change. The change still alters the
 netlist, the parasitics, the timing and the abstract's obstructions, so every
 view must then be made again with ``make views LEVEL=gien_prs_s6_fast`` and
 replaced as a set.
+
+Level gien_prs_s6_fast_eco1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Level ``gien_prs_s6_fast_eco1`` is a metal-only ECO on the grade, made from its
+spare cells with every base-layer cell frozen. It is not yet signed off, so no
+figure of it is given here. It differs from the grade in these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.3 GHz grade
+     - ``gien_prs_s6_fast_eco1``
+   * - IDCODE
+     - ``16A6_0001``
+     - ``26A6_0001``, so the TAP tells the two apart
+   * - Slice of a stage that sets an error
+     - the entry's tag and the fields, with every byte out of range read as 0
+     - tag 0 and the same fields
+   * - Tag 0
+     - an ordinary tag
+     - reserved for "no header parsed", and refused by the table compiler
+   * - Spare cells
+     - 700, none in use
+     - the cells of the fix in use, listed in the specification's "Metal-only ECO
+       on the 1.3 GHz grade" section, the rest as on the grade
+
+Load no table entry with tag 0 on this level, because a clean parse of that header
+gives a slice that reads as a failed or absent header (see :doc:`interface`). The
+footprint is the grade's: the outline, the pins, the pin order and the bump map.
+The timing views are the grade's set, written again from the ECO's database by
+``make views LEVEL=gien_prs_s6_fast_eco1``. Take every view of the level from that
+command and none from the grade.
 
 Test
 ----

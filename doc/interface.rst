@@ -255,6 +255,24 @@ database). The six-stage part keeps release 1.1's rule until its next RTL releas
 a stage that sets an error there still writes its slice, with every byte out of
 range read as 0, so a slice beside an error bit must not be matched on.
 
+Level gien_prs_s6_fast_eco1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Level ``gien_prs_s6_fast_eco1`` is a metal-only ECO on the six-stage part's
+1.3 GHz grade, and is not yet signed off. On this level a stage that sets an error
+(overrun, truncated or bad length) writes tag 0 in its slice. The slice's fields
+are as on the grade, and the earlier slices, ``out_payload_offset``,
+``out_error``, the latency and the throughput are unchanged. The depth error
+clears no tag.
+
+Tag 0 is reserved on this level for "no header parsed". A table entry must not
+carry it, and the table compiler refuses a graph that gives it. A slice with
+tag 0 comes from a stage that failed or that the parse never reached, so do not
+match on its fields. If a host writes an entry with tag 0 anyway, a clean parse of
+that header gives a slice that reads as a failed or absent header.
+
+The level's IDCODE is 0x26A6_0001, version 2 of the six-stage part number.
+
 Table entry
 -----------
 
@@ -331,7 +349,8 @@ Bits 127:0 are held in the stage's 256 x 128 macro and bits 191:128 in its
      - Smallest legal header length in bytes.
    * - 172:165
      - ``tag``
-     - Header-type tag written into the slice.
+     - Header-type tag written into the slice. 1 to 255 on level
+       ``gien_prs_s6_fast_eco1``, where 0 is reserved.
    * - 173
      - ``last``
      - The parse ends after this header, whatever the key.
@@ -517,7 +536,8 @@ BYPASS and IDCODE registers. It has no TRST and no boundary-scan register.
    * - IDCODE
      - 0001
      - 32 bits, 0x16A5_0001 on the five-stage part (part number 0x6A50) and
-       0x16A6_0001 on the six-stage part (0x6A60). Loaded in Test-Logic-Reset.
+       0x16A6_0001 on the six-stage part (0x6A60), 0x26A6_0001 on level
+       ``gien_prs_s6_fast_eco1``. Loaded in Test-Logic-Reset.
    * - MBIST_START
      - 0100
      - 32 bits. Update-DR with the value 0xC3A5_5A3C starts memory BIST.
@@ -531,6 +551,10 @@ BYPASS and IDCODE registers. It has no TRST and no boundary-scan register.
 The instruction register is 4 bits and captures 0001. Registers shift least
 significant bit first, from ``tap_tdi`` towards ``tap_tdo``. The IDCODE's
 manufacturer field (bits 11:1) is 0 and is set at chip integration.
+
+Level ``gien_prs_eco1``, the five-stage part from release 1.2, kept release 1.1's
+IDCODE 0x16A5_0001. The TAP therefore cannot tell a part with the empty-slice rule
+of release 1.2 from one with the rule of release 1.1.
 
 MBIST_STATUS has a fail bit for each macro, so the fail field is 10 bits wide on
 the five-stage part and 12 bits on the six-stage part. Bit 3 + 2(k-1) is stage

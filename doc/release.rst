@@ -51,6 +51,13 @@ Open items and limits of release 1.3
 * The grade's top and bottom rows of spare clusters lie partly in sparse logic.
 * Sign-off's rtl check leaves four compare points to random runs on every level;
   the README gives their cause.
+* Level ``gien_prs_eco1`` kept release 1.1's IDCODE, ``16A5_0001``, so the TAP
+  cannot tell release 1.2's empty-slice rule from release 1.1's rule. The released
+  levels stay as they are.
+* Stage 0's four ``a_field_index[*][6]`` scan flops always load 0, because that
+  stage's offset is tied to 0, so these cells serve no function. They are an item
+  for the six-stage part's next RTL release, and the released levels stay as they
+  are.
 * Inherited from release 1.2: the STIL file's procedures are not simulated whole,
   global routing starts with heavy overflow in its first pass, and the macros'
   timing, power and IR rest on typical-only views, so those figures are estimates.

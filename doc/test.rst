@@ -305,6 +305,45 @@ significant bit first from ``tap_tdi`` towards ``tap_tdo``. Codes and values com
 A passing run reads 0x0006. Busy and done cross to TCK through two-flop synchronizers,
 and pass and fail are gated by the synchronized done, so they read 0 until done does.
 
+IDCODE of each level
+~~~~~~~~~~~~~~~~~~~~
+
+``IDCODE_VALUE`` in ``rtl/prs_pkg.sv`` holds the version in bits 31:28 and the part
+number in bits 27:12, 0x6A50 for five stages and 0x6A60 for six. The manufacturer
+field is 0 and bit 0 is 1. Each level captures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stages
+     - Version
+     - IDCODE
+   * - ``gien_prs``
+     - 5
+     - 1
+     - 0x16A5_0001
+   * - ``gien_prs_eco1``
+     - 5
+     - 1
+     - 0x16A5_0001, release 1.1's, since the ECO's patches leave the package as it is
+   * - ``gien_prs_s6``
+     - 6
+     - 1
+     - 0x16A6_0001
+   * - ``gien_prs_s6_fast``
+     - 6
+     - 1
+     - 0x16A6_0001
+   * - ``gien_prs_s6_fast_eco1``
+     - 6
+     - 2
+     - 0x26A6_0001, from the level's patched package
+
+The grade's IDCODE and that of its ECO level differ in bits 28 and 29 only. A STIL
+file written for the grade therefore fails every good die of the ECO level, so test
+each level with the STIL file of its own build.
+
 Starting BIST and reading its status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
