@@ -14,6 +14,15 @@ layout as released. The plan, its tables and the bounds (no cell added, removed,
 resized or moved, at most 350 nets rerouted) were committed at ``5250929`` in the
 specification's "Metal-only ECO on the 1.3 GHz grade" section, before this run.
 
+Two plan runs stopped before the one that the specification's tables come from.
+The first stopped at the first spare, because the router refuses to disconnect a
+pin of a cell that carries ``dont_touch``, which the placement stage sets on every
+spare cell and net. The stage now lifts the flag from each cell and net that it
+edits and sets it again afterwards. The second stopped in the plan's report on a
+call that nets do not have. Neither wrote a database. The first layout call after
+the ECO drew the five-stage ECO's picture, since make read the stage's name before
+it was set, and stopped on "no new cells"; the name is now set with the level.
+
 The edit
 --------
 
@@ -116,5 +125,15 @@ points, the routed floorplan with 71 spares used and 629 left, SLVT 4.3% of 67,0
 cells, chains equal to the grade's, scan shift 16 of 16, the four-state reset with
 IDCODE 0x26A6_0001 expected, the netlist BIST, the STIL pattern, and the catches of
 a used spare left on its tie and of the STIL IDCODE.
+
+The four released levels were then rebuilt in this build folder with the scripts
+of ``5054cea`` (the five-stage part and the six-stage part side by side, then the
+five-stage ECO), since ``flow/settings.tcl`` and the ECO rules of the makefiles
+changed. Every routed DEF kept its recorded SHA-256: ``dd84edf3`` (five-stage),
+``b3966d23`` (ECO of release 1.2), ``dadf0e38`` (six-stage) and ``d729af4c``
+(grade). ``make views LEVEL=gien_prs_s6_fast_eco1`` wrote the hand-off views from
+the ECO database in 6 minutes 15 seconds; the abstract's pin check passed 20 of 20
+and the plain constraints timed every port as the signed-off ones in all four
+modes at SS and FF.
 
 Not run here: the rest of sign-off, which the level's recorded run covers.

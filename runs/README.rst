@@ -189,3 +189,12 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - as recorded
      - drc 3 of 3 items pass for each
      - all four DEFs at their recorded hashes; every own script passed
+   * - :doc:`020-metal-eco`
+     - ``5250929``
+     - metal-only ECO on the grade's routed database, partial sign-off
+     - +22.5 in the flow's timer, new paths +107.1
+     - 0
+     - +9.1, new paths +33.4
+     - 0
+     - router clean; frozen 7 of 7, equiv pass
+     - as the grade; 71 of 700 spares used, 186 nets rerouted
