@@ -432,7 +432,7 @@ chain_unchanged_catches: chain_unchanged
 
 # The metal-only ECO's STIL file must strobe its IDCODE 0x26A6_0001, and the grade's file, written from the
 # released package, 0x16A6_0001, which the ECO netlist would fail
-ECO_START_STIL := $(ECO_START)/../views/gien_prs.stil
+ECO_START_STIL := $(patsubst %/flow,%/views,$(ECO_START))/gien_prs.stil
 stil_version_catches: $(VIEWS_DIR)/gien_prs.stil
 	@[ "$(ECO_STAGE)" = metal_eco ] || { echo "FAIL: stil_version_catches runs at the metal-only ECO level"; exit 1; }
 	@$(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) $(ECO_START_STIL) > /dev/null
