@@ -402,7 +402,8 @@ the IDCODE version goes from 1 to 2. The rows have the same form as those above.
      - The level's sign-off run with ``--record`` goes in one session. The
        ``--release`` run of all five levels follows from a clean clone in a
        later session, in two lanes.
-     - the release record of release 1.4, not yet run
+     - run record 021 (the ``--record`` run); the release record of release
+       1.4, not yet run
    * - G4
      - A planned bound of 30 um of wire cannot hold for the "no error" nets. A
        stage's eight tag gates take one AND2 and one AO22 from each of four

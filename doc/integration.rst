@@ -810,8 +810,9 @@ Level gien_prs_s6_fast_eco1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Level ``gien_prs_s6_fast_eco1`` is a metal-only ECO on the grade, made from its
-spare cells with every base-layer cell frozen. It is not yet signed off, so no
-figure of it is given here. It differs from the grade in these points:
+spare cells with every base-layer cell frozen. Its recorded sign-off run passed
+(run record 021), and it is to be released as release 1.4. It differs from the
+grade in these points:
 
 .. list-table::
    :header-rows: 1
@@ -830,15 +831,19 @@ figure of it is given here. It differs from the grade in these points:
      - reserved for "no header parsed", and refused by the table compiler
    * - Spare cells
      - 700, none in use
-     - the cells of the fix in use, listed in the specification's "Metal-only ECO
-       on the 1.3 GHz grade" section, the rest as on the grade
+     - 71 in use, listed in the specification's "Metal-only ECO on the 1.3 GHz
+       grade" section, and 629 left as on the grade
 
 Load no table entry with tag 0 on this level, because a clean parse of that header
 gives a slice that reads as a failed or absent header (see :doc:`interface`). The
 footprint is the grade's: the outline, the pins, the pin order and the bump map.
 The timing views are the grade's set, written again from the ECO's database by
 ``make views LEVEL=gien_prs_s6_fast_eco1``. Take every view of the level from that
-command and none from the grade.
+command and none from the grade, since its netlist, parasitics and STIL file
+differ. In the recorded run the level's worst setup slack was +24.1 ps at SS and
+its worst hold slack +8.3 ps at FF, against +24.2 ps and +8.4 ps for the grade,
+and the views' clock insertion of the ``core_clk`` flops at SS was 279.6 to
+295.4 ps, against the grade's 279.5 to 295.1 ps.
 
 Test
 ----

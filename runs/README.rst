@@ -198,3 +198,12 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - 0
      - router clean; frozen 7 of 7, equiv pass
      - as the grade; 71 of 700 spares used, 186 nets rerouted
+   * - :doc:`021-eco-signoff`
+     - ``5054cea`` clean clone, own scripts again at ``323df11``
+     - ``--record`` sign-off of ``gien_prs_s6_fast_eco1``, SIGNOFF PASS
+     - +24.1 at 769.2 ps (estimate)
+     - 0
+     - +8.3 (FF, estimate)
+     - 0
+     - drc 3 of 3 items pass
+     - 10,578.8 (sign-off figure); 71 of 700 spares used

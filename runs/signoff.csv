@@ -75,3 +75,22 @@ gien_prs_s6_fast,setup_slack_ns,0.024158
 gien_prs_s6_fast,synth_cells,59786
 gien_prs_s6_fast,timed_endpoints,123164
 gien_prs_s6_fast,wire_length_um,714139
+gien_prs_s6_fast_eco1,bench_calendar_slots_per_idle,125.9
+gien_prs_s6_fast_eco1,bench_latency_cycles,15
+gien_prs_s6_fast_eco1,bench_packets_per_cycle,1
+gien_prs_s6_fast_eco1,bench_sustained_from_ns,3871.3
+gien_prs_s6_fast_eco1,bench_sustained_to_ns,6181.3
+gien_prs_s6_fast_eco1,cell_area_um2,10578.8
+gien_prs_s6_fast_eco1,core_area_um2,47536.2
+gien_prs_s6_fast_eco1,die_area_um2,48541
+gien_prs_s6_fast_eco1,die_aspect,2
+gien_prs_s6_fast_eco1,excepted_endpoints,12750
+gien_prs_s6_fast_eco1,exceptions,24
+gien_prs_s6_fast_eco1,hold_slack_ns,0.008303
+gien_prs_s6_fast_eco1,max_delays_ns,34.7692
+gien_prs_s6_fast_eco1,period_ns,0.7692
+gien_prs_s6_fast_eco1,power_mw,101.961
+gien_prs_s6_fast_eco1,setup_slack_ns,0.024121
+gien_prs_s6_fast_eco1,synth_cells,59774
+gien_prs_s6_fast_eco1,timed_endpoints,123164
+gien_prs_s6_fast_eco1,wire_length_um,716004

@@ -2,19 +2,18 @@
 
 Gien-PRS is the packet header parser for one 800 Gb/s port group of a 51.2 Tb/s
 switch. Each core clock cycle it takes one packet (valid, port, length and the
-first 64 bytes), walks the protocol graph one header per stage through
-table-driven parse stages, and sends a header vector, the payload offset and the
-error bits east a fixed number of cycles later. Tables load over a daisy-chained
-configuration ring, memory BIST runs through an IEEE 1149.1 TAP, and every flop
-but the TAP's is on one of 16 scan chains. The block is built flat on ASAP7 from
-one RTL in five levels. `gien_prs` has five stages, ten SRAM macros, a 360-bit
+first 64 bytes), parses one header per table-driven stage, and sends a header
+vector, the payload offset and the error bits a fixed number of cycles later.
+Tables load over a configuration ring, memory BIST runs through an IEEE 1149.1
+TAP, and every other flop is on one of 16 scan chains. The block is built flat on
+ASAP7 from one RTL in five levels. `gien_prs` has five stages, ten SRAM macros, a 360-bit
 vector and 13 cycles of latency (release 1.0), and `gien_prs_s6` six stages,
 twelve macros, a 432-bit vector and 15 cycles (release 1.1), both at 1.2 GHz.
 `gien_prs_eco1` is `gien_prs` with a functional ECO, after which a failing stage
 sends an empty slice (release 1.2). `gien_prs_s6_fast` is the six-stage part at
-1.3 GHz in the same footprint, with 700 spare cells (release 1.3).
-`gien_prs_s6_fast_eco1`, a metal-only ECO on it after which a failing stage writes
-tag 0, is being built for release 1.4.
+1.3 GHz in the same footprint, with 700 spare cells (release 1.3), and
+`gien_prs_s6_fast_eco1` a metal-only ECO on it from 71 of those spares, after which
+a failing stage writes tag 0 and the IDCODE reads 0x26A6_0001 (release 1.4).
 
 <img src="runs/images/gien_prs_s6_small.png" alt="Routed six-stage layout below the supply mesh" width="640">
 
@@ -27,9 +26,8 @@ are in [tools/README.rst](tools/README.rst).
 
 The test command is `make ci`, which [.ci/run](.ci/run) calls. Every command
 builds the five-stage part in `build/`, or another level in its own folder with
-`LEVEL=` (`build/s6_fast/` for `gien_prs_s6_fast`). The ECO level starts from the
-five-stage routed DEF and the grade is checked against the six-stage one, which
-make rebuilds first and stops unless they have the released SHA-256.
+`LEVEL=`. Each ECO level starts from its part's routed DEF, which make rebuilds
+first and stops unless it has the released SHA-256.
 
 | Command | What it does |
 | --- | --- |
@@ -38,84 +36,85 @@ make rebuilds first and stops unless they have the released SHA-256.
 | `make signoff_levels SIGNOFF_FLAGS=--release` | every level's layout, then its sign-off in two lanes |
 | `make views` | the hand-off views of the routed layout, with their checks |
 
-`SIGNOFF_FLAGS=--record` renews a level's rows of `runs/signoff.csv`. `THREADS`
-sets every tool run's thread count (4 by default, as for the recorded layouts).
+`SIGNOFF_FLAGS=--record` renews a level's rows of `runs/signoff.csv`, and
+`THREADS` sets each tool run's threads (4, as for the recorded layouts).
 
 ## Targets and results
 
 The first row names the run that recorded each level's figures. Timing through
 the macros, power and IR drop rest on the SRAMs' typical-only Liberty, so they are
-estimates. `gien_prs_s6_fast_eco1` has no measured figure yet.
+estimates. `s6_fast_eco1` is `gien_prs_s6_fast_eco1`.
 
-| Target | Bound | `gien_prs` | `gien_prs_eco1` | `gien_prs_s6` | `gien_prs_s6_fast` |
-| --- | --- | --- | --- | --- | --- |
-| Recorded by | `--record` run | [011](runs/011-five-stage-rerecord.rst), `58345d4` | [014](runs/014-eco1-signoff.rst), `2299959` | [010](runs/010-s6-signoff.rst), `fac473e` | [018](runs/018-s6-fast-signoff.rst), `b78be32` |
-| [Release run](runs/019-release-1.3.rst), `19adc4d` | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| Worst setup slack, SS | positive at 1.2 GHz, the grade 1.3 GHz | +9.1 ps | +8.3 ps | +30.1 ps | +24.2 ps |
-| Worst hold slack, FF | positive | +8.8 ps | +8.8 ps | +8.8 ps | +8.4 ps |
-| Power on the workload, SS | none | 80.74 mW | 80.74 mW | 94.9 mW | 102.0 mW |
-| Static IR drop, VDD and VSS | 2.4% | 1.55%, 1.56% | 1.55%, 1.56% | 1.33%, 1.21% | 1.49%, 1.44% |
-| Throughput | 1 packet per cycle | 1.000 | 1.000 | 1.000 | 1.000 |
-| Latency | at most 15 cycles | 13 cycles | 13 cycles | 15 cycles | 15 cycles |
-| Cells synthesized | about 52,000, at most 104,000 | 47,926 | 48,092 | 58,777 | 59,786 |
-| Cells placed | none | 56,181 | 56,589 | 67,606 | 67,795 |
-| SLVT share | at most 32% | 0% | 0% | 0% | 4.3% |
-| Spare cells | the grade only | 0 | 0 | 0 | 700 |
-| Die | 2:1 at 47% | 283.50 x 141.75 um | 283.50 x 141.75 um | 311.58 x 155.79 um | 311.58 x 155.79 um |
-| Utilization, routed | none | 49.9% | 49.97% | 49.57% | 49.39% |
-| Scan cells per chain | 16 chains within 1 | 739 to 740 | 739 to 740 | 905 | 905 |
-| Longest scan hop | 25 um | 21.8 um | 21.8 um | 20.7 um | 22.6 um |
-| Scan shift, BIST, STIL pattern | pass on the final netlist | PASS | PASS | PASS | PASS |
-| DRC, LVS, routing | clean | PASS | PASS | PASS | PASS |
-| Equivalence | final netlist equal to the RTL | PASS | PASS | PASS | PASS |
-| Bench, RTL and gate level | every run | PASS | PASS | PASS | PASS |
-| Line and branch coverage | 90% | 100% | 100% | 100% | 100% |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| ECO cells added | 365 to 450 | | 408 | | |
-| ECO nets rerouted | at most 1,620 | | 850 | | |
+| Target | Bound | `gien_prs` | `gien_prs_eco1` | `gien_prs_s6` | `gien_prs_s6_fast` | `s6_fast_eco1` |
+| --- | --- | --- | --- | --- | --- | --- |
+| Recorded by | `--record` run | [011](runs/011-five-stage-rerecord.rst), `58345d4` | [014](runs/014-eco1-signoff.rst), `2299959` | [010](runs/010-s6-signoff.rst), `fac473e` | [018](runs/018-s6-fast-signoff.rst), `b78be32` | [021](runs/021-eco-signoff.rst), `5054cea` |
+| [Release run](runs/019-release-1.3.rst), `19adc4d` | SIGNOFF PASS | PASS | PASS | PASS | PASS | not yet |
+| Worst setup slack, SS | positive at 1.2 GHz, the grade 1.3 GHz | +9.1 ps | +8.3 ps | +30.1 ps | +24.2 ps | +24.1 ps |
+| Worst hold slack, FF | positive | +8.8 ps | +8.8 ps | +8.8 ps | +8.4 ps | +8.3 ps |
+| Power on the workload, SS | none | 80.74 mW | 80.74 mW | 94.9 mW | 102.0 mW | 102.0 mW |
+| Static IR drop, VDD and VSS | 2.4% | 1.55%, 1.56% | 1.55%, 1.56% | 1.33%, 1.21% | 1.49%, 1.44% | 1.49%, 1.44% |
+| Throughput | 1 packet per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
+| Latency | at most 15 cycles | 13 cycles | 13 cycles | 15 cycles | 15 cycles | 15 cycles |
+| Cells synthesized | about 52,000, at most 104,000 | 47,926 | 48,092 | 58,777 | 59,786 | 59,774 |
+| Cells placed | none | 56,181 | 56,589 | 67,606 | 67,795 | 67,795 |
+| SLVT share | at most 32% | 0% | 0% | 0% | 4.3% | 4.3% |
+| Spare cells | the grade's footprint | 0 | 0 | 0 | 700 | 629 left of 700 |
+| Die | 2:1 at 47% | 283.50 x 141.75 um | 283.50 x 141.75 um | 311.58 x 155.79 um | 311.58 x 155.79 um | 311.58 x 155.79 um |
+| Utilization, routed | none | 49.9% | 49.97% | 49.57% | 49.39% | 49.39% |
+| Scan cells per chain | 16 chains within 1 | 739 to 740 | 739 to 740 | 905 | 905 | 905 |
+| Longest scan hop | 25 um | 21.8 um | 21.8 um | 20.7 um | 22.6 um | 22.6 um |
+| Scan shift, BIST, STIL pattern | pass on the final netlist | PASS | PASS | PASS | PASS | PASS |
+| DRC, LVS, routing | clean | PASS | PASS | PASS | PASS | PASS |
+| Equivalence | final netlist equal to the RTL | PASS | PASS | PASS | PASS | PASS |
+| Bench, RTL and gate level | every run | PASS | PASS | PASS | PASS | PASS |
+| Line and branch coverage | 90% | 100% | 100% | 100% | 100%, 99.5% | 100%, 99.5% |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| ECO cells added | 365 to 450; none for the metal-only ECO | | 408 | | | 0 |
+| ECO nets rerouted | at most 1,620; at most 350 | | 850 | | | 186 |
 
 The five-stage layout is release 1.0's (byte-identical, run 011), so its drop,
 scan, area and coverage figures are those of [run 007](runs/007-recorded-signoff.rst),
 and the six-stage part's placed cells and SLVT share are from
 [run 015](runs/015-release-1.2.rst). Release 1.3's run (019) on a clean clone of
 `19adc4d` (tag `v1.3`) found 21 of 21 figures of each level within 2% of its
-record. Later commits change the netlist BIST period (`469ce46`), CI's order, the
-documents and the new level's limits, nothing that a released layout is built
-from. CI passed on a clean clone of `d32294e` in 18 minutes 1 second (run 019).
+record, and the grade's coverage figures are from that run. The ECO level's column
+is its `--record` run (021) from a clean clone of `5054cea`; its own scripts ran
+again at `323df11` after a make path fix. At `5054cea` the four released DEFs
+rebuilt at their hashes (run 020). CI passed on a clean clone of `432899a` with
+five levels in 20 minutes 42 seconds (run 021).
 
 ## What is closed and what is open
 
-Release 1.3 is signed off at all four levels, and every own script passed (run
-019). These items stay open, and the release notes list the other limits of the
+Release 1.3 is signed off at four levels (run 019), and `gien_prs_s6_fast_eco1`
+reached SIGNOFF PASS in its `--record` run with every own script passing (run
+021). These items stay open, and the release notes list the other limits of the
 hand-off views and the STIL file:
 
-* `gien_prs_s6_fast_eco1` (release 1.4) is in progress, not signed off.
+* Release 1.4 has not run: the `--release` run of all five levels from a clean
+  clone, tag `v1.4`.
 * Sign-off's rtl check leaves bit 6 of stage 0's `a_field_index[0]` to `[3]` to
   64 random runs, which found no difference. Stage 0's offset is tied to 0, so
   they load 0, but they have no reset. `make equiv` covers what they drive on the
-  placed netlist, but not on the final netlist nor on the ECO level.
+  placed netlist, but not on the final netlist nor on the ECO levels.
 * Those four `a_field_index[*][6]` flops serve no function. They are an item for
   the six-stage part's next RTL release.
 * `gien_prs_eco1` kept release 1.1's IDCODE 0x16A5_0001, so the TAP cannot tell
   release 1.2's slice rule from release 1.1's.
-* No mutant lands on the ECO's new gates. Their test is the bench's
-  `error_slices` run, which fails the released RTL (`make eco_bench_catches`).
-* Release 1.3's netlist BIST ran at 833.3 ps on every level. The run has no
-  delays, so no result changes, and from `469ce46` it runs at the level's period.
-* The grade's top and bottom rows of spare clusters lie partly in sparse logic,
-  so a fix there has longer wires.
-* The six-stage part and its grade keep release 1.1's slice rule until the next
-  RTL release.
-* Global routing reaches zero overflow only after heavy overflow in its first
-  pass ([005](runs/005-global-route.rst), [009](runs/009-s6-congestion.rst)).
+* No mutant lands on either ECO's gates. Their tests are the `error_slices` and
+  `tag_rule` runs, each failing its released RTL (`make eco_bench_catches`,
+  `make tag_rule_catches`).
+* The grade and its ECO leave the TAP's Capture-DR to Exit1-DR branch uncovered.
+* Release 1.3's netlist BIST ran at 833.3 ps without delays, fixed at `469ce46`.
+* The grade's top and bottom rows of spare clusters lie partly in sparse logic.
+* The six-stage part and its grade keep release 1.1's slice rule, and the ECO
+  level clears only the tag, until the next RTL release.
+* Global routing overflows heavily in its first pass ([005](runs/005-global-route.rst), [009](runs/009-s6-congestion.rst)).
 * The timing, power and IR figures are estimates, and the memory models are the
   kit's abstracts, so the GDS has empty macros.
 
 ## Documents and layout
 
-The release notes ([Gien-PRS releases](doc/release.rst)), specification,
-interface, design review, integration notes and test guide are in `doc/`, the run
-records in `runs/` ([index](runs/README.rst)). `rtl/`, `tb/`, `tests/`,
-`constraints/`, `flow/`, `scripts/`, `designs/`, `eco/` and `signoff/` hold the
-RTL, bench, tables, constraints, layout scripts, own checks, level files, ECO
-patches and sign-off configurations.
+The [release notes](doc/release.rst), specification, interface, design review,
+integration notes and test guide are in `doc/`, the run records in `runs/`
+([index](runs/README.rst)), and the RTL, bench, layout scripts, own checks, ECO
+patches and sign-off configurations in the folders of those names.
