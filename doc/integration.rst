@@ -260,7 +260,10 @@ Clocks
 
 Drive ``core_clk`` at up to 1.2 GHz, ``ring_clk`` at up to 250 MHz and
 ``tap_tck`` at up to 50 MHz, each asynchronous to the others, except in scan
-shift. ``core_clk`` must run at least four times as fast as ``ring_clk``.
+shift. ``core_clk`` must run at least four times as fast as ``ring_clk`` and at
+least twice as fast as ``tap_tck``. The second bound is needed because the BIST
+start is a pulse of one ``tap_tck`` period, taken through a two-flop synchronizer
+in the core domain, and a slower ``core_clk`` can miss it.
 
 Balance your trees against the insertion delay below. Each figure runs from the
 clock port to a clock pin, midway between the early and the late arrival, with
@@ -340,11 +343,11 @@ Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is
-brought into its domain by a two-flop synchronizer. A domain is in reset from the
-second rising edge of its clock after its pin falls. After release, the first packet
-accepted is one presented in the cycle that ends at the second rising edge of
-``core_clk`` after ``core_rst_n`` rises. The TAP has no TRST and is reset by five
-``tap_tck`` cycles with ``tap_tms`` high.
+brought into its domain by a two-flop synchronizer. A domain enters and leaves
+reset at the third rising edge of its clock after its pin changes. The "Resets"
+section of :doc:`specification` gives the exact edges and the first packet and
+ring word after release. The TAP has no TRST and is reset by five ``tap_tck`` cycles
+with ``tap_tms`` high.
 
 .. list-table::
    :header-rows: 1
@@ -409,8 +412,9 @@ ring must keep to these rules:
   is dropped without a response.
 * Expect exactly one response to every command that a node takes: ``done`` for a
   write and ``data`` for a read. Its latency has no bound, because a table
-  access waits for a calendar slot in which no packet needs that table, and
-  every access waits for memory BIST to end.
+  access waits for a cycle in which no packet looks up that table. Every slot
+  that the calendar leaves idle gives one, and a packet whose parse has ended
+  may still hold the table. Every access also waits for memory BIST to end.
 * Read back, or write again, any entry that was in flight when the ring was
   reset, since you cannot tell whether the access was made. A node that still
   holds an old access answers ``busy`` and drops the new command.
@@ -610,8 +614,8 @@ the first line of every plain constraints file names (SHA-256 beginning
      - ``16A6_0001``
      - ``16A6_0001``, so the TAP does not tell the grades apart
 
-Drive ``core_clk`` at up to 1.3 GHz. The limits of ``ring_clk`` and ``tap_tck``, and
-the rule that ``core_clk`` runs at least four times as fast as ``ring_clk``, stand.
+Drive ``core_clk`` at up to 1.3 GHz. The other rules of `Clocks`_ stand, the
+lower bounds of ``core_clk`` against ``ring_clk`` and ``tap_tck`` among them.
 The SLVT share was counted by the check of ``make vt_share_final`` on the final
 layout of each part. Timing repair put SLVT only on cells of the paths that failed
 at 769.2 ps, and the ceiling is 32%.

@@ -460,7 +460,7 @@ The data words follow the header in consecutive ring cycles, lowest bits first:
    * - Write to a stage's node
      - 6: entry bits 31:0, 63:32, ... 191:160
    * - Write to node 0
-     - 1: the register value in bits 7:0
+     - 1: the register value in bits 7:0, bits 31:8 ignored
    * - Read
      - none
    * - Response done or busy
@@ -472,8 +472,9 @@ The data words follow the header in consecutive ring cycles, lowest bits first:
 
 Every node follows the framing of all messages, its own and others': a header is
 followed by one data word when its ``node`` field is 0 and by six otherwise, for
-writes and data responses alike, and a word after a gap is read as a header. A
-node takes a command whose ``node`` field is its own and passes nothing of it on.
+writes and data responses alike, and a word after a gap is read as a header.
+Every other message is its header alone. A node takes a command whose ``node``
+field is its own and passes nothing of it on.
 A command whose words are not consecutive is dropped without a response. A command
 with an ``op`` other than write or read is not taken and comes back on
 ``ring_out``. Every command that a node takes gets exactly one
@@ -496,7 +497,7 @@ Node 0 registers
      - read, write
      - unchanged
    * - 8
-     - Control: bit 0 is parse enable
+     - Control: bit 0 is parse enable. Bits 7:1 read 0 and ignore writes.
      - read, write
      - 0
    * - 9 to 255
@@ -513,7 +514,7 @@ Pacing rule
 The host keeps at most one command outstanding on the whole ring. It sends the
 next command only after the last word of the previous command's response has left
 ``ring_out``. A response can take any number of ring cycles, because a table access
-waits for an idle slot of the packet calendar and for the end of memory BIST.
+waits for its table (see `Requests that meet`_) and for the end of memory BIST.
 
 A node starts its response only between messages that pass through it. If the
 host breaks the pacing rule, words are lost: a message whose header reaches a node
@@ -631,8 +632,9 @@ Requests that meet
    * - Case
      - Outcome
    * - A table access and a packet need the same table in one cycle
-     - The packet has the table. The access waits for a cycle in which no live
-       packet needs that table.
+     - The packet has the table. The access waits for a cycle in which no packet
+       looks up that table. Every slot that the calendar leaves idle gives one,
+       and a packet whose parse has ended may still hold the table.
    * - An initial-state write while a packet of that port is in ingress
      - The write takes effect at the end of the cycle in which the core performs
        it. A packet that looks up its initial state in that cycle gets the old
@@ -657,7 +659,8 @@ Requests that meet
    * - A second BIST start while BIST runs
      - Ignored.
    * - Core reset during BIST
-     - BIST stops. Status reads busy 0, done 0.
+     - BIST stops. Status reads busy 0, done 0. The tables hold what the stopped
+       run wrote, so reload them.
    * - Core reset with a ring access pending
      - The access is performed after the reset, with the data that the host sent.
    * - Ring reset with a ring access pending

@@ -61,12 +61,15 @@ In cycle B the stage:
 * computes the header length and the next offset;
 * selects the four enabled fields from the window into its slice, with the tag;
 * checks every byte that it used against the window and the packet length;
-* drives the next state onto the next stage's table address pins, unless the
-  parse has ended.
+* drives the next state onto the next stage's table address pins.
 
 The parse ends after a stage when the next state is 0, the entry's ``last`` bit
-is 1, or the stage found an error. Later stages pass the packet on without a
-lookup and leave their slices at 0.
+is 1, or the stage found an error. Later stages pass the packet on and leave
+their slices at 0. A packet that ended only on a check of its header length (the
+header ends beyond ``in_length``, or its length is below ``len_min``) still looks
+up the next stage's table, because those two checks settle too late to hold back
+the lookup, and that stage ignores the entry. Any other packet whose parse has
+ended makes no lookup.
 
 Byte indices
 ~~~~~~~~~~~~
@@ -249,28 +252,42 @@ access is either one or the other.
 
 If the request falls before the access is done, because a ring reset withdrew it,
 the core finishes the access without acknowledging it and takes the next rise as a
-new request. A ring reset also clears the node's acknowledge synchronizer. The core
-drops its acknowledge within four core cycles of seeing the request fall, well
-inside one ring cycle, so a stale acknowledge cannot be seen after a ring reset.
-This relies on ``core_clk`` being at least four times as fast as ``ring_clk``.
-A table access is made in a cycle in which no live packet needs the table, that
-is, when the unit in front of the stage has no packet in its address cycle, and
-never while memory BIST runs. The calendar of eight 100GbE ports at minimum
-frames fills 1.190 Gpps of the 1.2 G slots, so on average one slot in 126 is idle,
-and there is no bound on the gap. Node 0's registers are written in the cycle
-after the copy, except during memory BIST.
+new request. A ring reset also clears the node's acknowledge synchronizer, and the
+acknowledge must be low again at that synchronizer within one ring cycle of the
+request falling, to avoid a stale acknowledge after the reset. The core drops it
+at the third ``core_clk`` edge after the request falls (two synchronizer flops,
+then one to clear it). At the lowest ratio allowed, ``core_clk`` at four times
+``ring_clk``, this leaves one core period, less the delays of the request path
+and the acknowledge path. The request path runs from the node's request register
+to the first flop of its core-side synchronizer, and the acknowledge path from
+the node's core-side acknowledge register to the first flop of its ring-side
+synchronizer. The constraints of the func, capture and mbist modes bound each of
+them to 400 ps, clock-to-output and setup included. The least margin is with
+``ring_clk`` at 250 MHz and ``core_clk`` at 1 GHz, where the 800 ps of both paths
+leaves 200 ps of the 1,000 ps core period for clock jitter and synchronizer
+settling. A higher ratio or a slower ``ring_clk`` leaves more.
+
+A table access waits for a cycle in which no packet looks up that table, and
+for the end of memory BIST. Every slot that the calendar leaves idle gives one,
+and a packet whose parse has ended may still hold the table (see `One stage`_).
+The calendar of eight 100GbE ports at minimum frames fills 1.190 Gpps of the
+1.2 G slots, so on average one slot in 126 is idle, and there is no bound on the
+gap. Node 0's registers are written in the cycle after the copy, except during
+memory BIST.
 
 Resets
 ------
 
 Every flop resets synchronously, because the scan flops have no reset pin.
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous inputs, each brought into its
-own domain by a two-flop reset synchronizer. If ``core_rst_n`` falls in the cycle
-that ends at edge *E*, the core is in reset from edge *E* + 2; if it rises in the
-cycle that ends at edge *E*, the first packet accepted is one presented in the
-cycle that ends at edge *E* + 2. The ring reset behaves in the same way on
-``ring_clk``. With ``scan_mode`` at 1 a low reset pin also resets its domain at
-once, without the synchronizer's two cycles, so the tester controls the reset;
+own domain by a two-flop reset synchronizer. If a reset pin changes in the cycle
+that ends at edge *E* of its clock, the change takes effect at edge *E* + 2, the
+third rising edge after it. A domain whose pin falls is in reset from edge
+*E* + 2, and one whose pin rises leaves reset at edge *E* + 2. After a ring
+reset, the first word taken is one presented in the cycle that ends at edge
+*E* + 2. A core reset clears parse enable, and packets are accepted once the host
+has set it again. With ``scan_mode`` at 1 a low reset pin also resets its domain
+at once, without the synchronizer's two cycles, so the tester controls the reset;
 release still passes the synchronizer.
 
 .. list-table::
