@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/eco_bench.mk
 include tests/spares.mk
+include tests/status_capture.mk
 
 .DEFAULT_GOAL := flow
 
@@ -26,7 +27,7 @@ LEVELS := gien_prs gien_prs_eco1 gien_prs_s6 gien_prs_s6_fast gien_prs_s6_fast_e
 # Every part runs even when an earlier one fails, and the target fails if any did.
 # An ECO level also needs its patched copy and that copy's netlist, the equivalence reference, and the grade
 # the six-stage part's routed DEF, checked against its hash.
-signoff: layout $(if $(ECO_LEVEL),eco_sources $(SYNTH_DIR)/gien_prs.v) $(if $(GRADE_LEVEL),start_db)
+signoff: layout eco_sources $(if $(ECO_LEVEL),$(SYNTH_DIR)/gien_prs.v) $(if $(GRADE_LEVEL),start_db)
 	@status=0; \
 	$(MAKE) --no-print-directory reset_path || status=1; \
 	$(SIGNOFF) || status=1; \
@@ -63,7 +64,8 @@ reset_path: $(FINAL_ODB)
 own_checks:
 	@status=0; \
 	for check in power_sources final_floorplan vt_share_final chain_report $(if $(ECO_LEVEL),chain_unchanged) \
-	        scan_shift reset_x netlist_bist stil_pattern $(if $(filter metal_eco,$(ECO_STAGE)),used_spares_catches stil_version_catches); do \
+	        scan_shift reset_x netlist_bist stil_pattern level_status_capture \
+	        $(if $(filter metal_eco,$(ECO_STAGE)),used_spares_catches stil_version_catches); do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL: $$check"; status=1; }; \
 	done; exit $$status
 
@@ -118,7 +120,7 @@ vt_share_final:
 # The levels run side by side, each with its own build folder and THREADS threads. The early checks take
 # the longest and wait for the flow, so each level starts its flow first, and eight jobs in all let its
 # bench checks run beside it at a lower priority (BENCH_NICE).
-ci: tables tables_catches stil_catches power_sources_catches
+ci: tables tables_catches stil_catches power_sources_catches status_capture_catches
 	@$(MAKE) --no-print-directory -j 8 -O $(addprefix ci_level_,$(LEVELS)) BENCH_NICE="nice -n 10"
 
 ci_level_%:
@@ -132,12 +134,13 @@ ci_level_%:
 # make starts the prerequisites in this order as jobs come free: the early checks, with the flow that they
 # wait for, first.
 ifneq ($(ECO_LEVEL),)
-ci_level: early eco_patch_catches $(if $(filter metal_eco,$(ECO_STAGE)),tag_rule_catches tag_image_catches,eco_bench_catches) bench
+ci_level: early eco_patch_catches $(if $(filter metal_eco,$(ECO_STAGE)),tag_rule_catches tag_image_catches,eco_bench_catches) bench \
+          level_status_capture
 else ifneq ($(GRADE_LEVEL),)
-ci_level: early equiv bench check_floorplan vt_share flow_guards_catch spares_catches
+ci_level: early equiv bench check_floorplan vt_share flow_guards_catch spares_catches level_status_capture
 else
 ci_level: early equiv bench ci_flow final_floorplan_catches $(if $(filter gien_prs,$(LEVEL)),equiv_catches) \
-          latency_catches overrun_catches fail_bits_catches
+          latency_catches overrun_catches fail_bits_catches level_status_capture
 endif
 
 # Compare the images that the table compiler wrote into $(1) with those committed in $(2), below the title line
@@ -178,7 +181,7 @@ tables_catches: tag_graph_catches
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" 2>/dev/null)
 BENCH_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench'].get('defines') or []))")
 # An ECO level's runs take its patched copy of the RTL and bench.
-bench_sim: $(if $(ECO_LEVEL),eco_sources)
+bench_sim: eco_sources
 	@mkdir -p $(BUILD)/bench_sim
 	@echo "Bench runs of $(LEVEL) in $(SOURCE_ROOT), defines: $(or $(BENCH_DEFINES),none)"
 	@status=0; for run in $(BENCH_RUNS); do \
@@ -243,7 +246,7 @@ fail_bits_catches:
 # Bench, coverage and mutants, design and lock through sign-off
 BENCH_CHECKS := lock,design,bench$(if $(GRADE_LEVEL),,$(comma)coverage$(comma)mutants)
 BENCH_NICE ?=
-bench: $(if $(ECO_LEVEL),eco_sources)
+bench: eco_sources
 	$(BENCH_NICE) $(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed design in every mode
@@ -316,7 +319,7 @@ scan_shift_catches: $(CELL_MODELS) $(TEST_STIL)
 	else echo "FAIL: the scan shift did not catch the swapped scan inputs"; tail -5 $(TEST_DIR)/scan_shift_bad/run.log; exit 1; fi
 
 # No control output unknown after reset, from X on the RTL and on the netlist, whose TAP flops start at random
-reset_x: $(CELL_MODELS) $(if $(ECO_LEVEL),eco_sources)
+reset_x: $(CELL_MODELS) eco_sources
 	python3 tests/simulate.py --out $(TEST_DIR)/reset_x/rtl --passing "$(RESET_X_PASS)" $(LEVEL_DEFINES) \
 	    --run "$(call SIM_CELLS_JOB,$(TEST_DIR)/reset_x/rtl/files.f,reset_x_tb)" \
 	    tests/reset_x_tb.sv $(RTL_FILES) $(CELL_MODELS) $(RAM_MODELS)
@@ -370,12 +373,12 @@ stil_pattern_catches: $(CELL_MODELS) $(TEST_STIL)
 # The case files hold the five-stage part's TAP values at either level.
 STIL_BAD_LOG := $(TEST_DIR)/stil_bad/run.log
 CASE_DEFINES := --define PRS_STAGES=5
-stil_catches:
+stil_catches: eco_sources
 	@mkdir -p $(TEST_DIR)/stil_bad
-	@python3 scripts/write_stil.py --netlist tests/cases/stil_bad.v --chains tests/cases/stil_bad_chains.tsv $(CASE_DEFINES) \
+	@python3 scripts/write_stil.py --netlist tests/cases/stil_bad.v --chains tests/cases/stil_bad_chains.tsv $(CASE_DEFINES) --rtl $(LEVEL_RTL) \
 	    --out $(TEST_DIR)/stil_bad/written.stil > $(TEST_DIR)/stil_bad/written.log 2>&1 || \
 	    { echo "FAIL: the STIL check refused the file as written"; grep "^FAIL" $(TEST_DIR)/stil_bad/written.log; exit 1; }
-	@python3 scripts/write_stil.py --netlist tests/cases/stil_bad.v --check tests/cases/stil_bad.stil $(CASE_DEFINES) \
+	@python3 scripts/write_stil.py --netlist tests/cases/stil_bad.v --check tests/cases/stil_bad.stil $(CASE_DEFINES) --rtl $(LEVEL_RTL) \
 	    > $(STIL_BAD_LOG) 2>&1 || true
 	@if grep -qF "STIL check: 6 passed, 4 failed" $(STIL_BAD_LOG) && \
 	    grep -qF 'chain_0 cell 1: u_a.q[2]$$_DFF_P_ SI comes from u_a.q[1]$$_DFF_P_' $(STIL_BAD_LOG) && \
@@ -387,7 +390,7 @@ stil_catches:
 	@sed -e 's/BUFx2_ASAP7_75t_R scan_enable_buffer/INVx1_ASAP7_75t_R scan_enable_buffer/' -e 's/\.B(scan_en),/.B(scan_enable),/' \
 	    tests/cases/stil_bad.v > $(TEST_DIR)/stil_bad/inverted_enable.v
 	@python3 scripts/write_stil.py --netlist $(TEST_DIR)/stil_bad/inverted_enable.v --chains tests/cases/stil_bad_chains.tsv \
-	    $(CASE_DEFINES) --out $(TEST_DIR)/stil_bad/inverted_enable.stil > $(TEST_DIR)/stil_bad/inverted_enable.log 2>&1 || true
+	    $(CASE_DEFINES) --rtl $(LEVEL_RTL) --out $(TEST_DIR)/stil_bad/inverted_enable.stil > $(TEST_DIR)/stil_bad/inverted_enable.log 2>&1 || true
 	@if grep -qF 'chain_0: u_a.q[0]$$_DFF_P_ SE is not driven by scan_en' $(TEST_DIR)/stil_bad/inverted_enable.log && \
 	    grep -qF 'STIL check: 9 passed, 2 failed' $(TEST_DIR)/stil_bad/inverted_enable.log; then \
 	    echo "PASS: the STIL check caught scan_en inverted on its way to the SE pins and the scan_out gates"; \

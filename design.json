@@ -1,22 +1,22 @@
 {
   "top": "gien_prs",
   "files": [
-    "rtl/prs_pkg.sv",
-    "rtl/prs_sync.sv",
-    "rtl/prs_reset_sync.sv",
-    "rtl/prs_clock_gate.sv",
-    "rtl/prs_sram_256x128.sv",
-    "rtl/prs_sram_256x64.sv",
-    "rtl/prs_bist_collar.sv",
-    "rtl/prs_table.sv",
-    "rtl/prs_extract.sv",
-    "rtl/prs_stage.sv",
-    "rtl/prs_ingress.sv",
-    "rtl/prs_output.sv",
-    "rtl/prs_ring_node.sv",
-    "rtl/prs_mbist.sv",
-    "rtl/prs_tap.sv",
-    "rtl/gien_prs.sv"
+    "build/src/rtl/prs_pkg.sv",
+    "build/src/rtl/prs_sync.sv",
+    "build/src/rtl/prs_reset_sync.sv",
+    "build/src/rtl/prs_clock_gate.sv",
+    "build/src/rtl/prs_sram_256x128.sv",
+    "build/src/rtl/prs_sram_256x64.sv",
+    "build/src/rtl/prs_bist_collar.sv",
+    "build/src/rtl/prs_table.sv",
+    "build/src/rtl/prs_extract.sv",
+    "build/src/rtl/prs_stage.sv",
+    "build/src/rtl/prs_ingress.sv",
+    "build/src/rtl/prs_output.sv",
+    "build/src/rtl/prs_ring_node.sv",
+    "build/src/rtl/prs_mbist.sv",
+    "build/src/rtl/prs_tap.sv",
+    "build/src/rtl/gien_prs.sv"
   ],
   "inc": [],
   "clocks": [
@@ -26,12 +26,12 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "gien_prs_tb", "files": ["tb/prs_model.sv", "tb/gien_prs_tb.sv"], "inc": [], "data": ["tb/tables"], "seconds": 10, "timescale": "1ns/1ps",
+  "bench": {"top": "gien_prs_tb", "files": ["build/src/tb/prs_model.sv", "build/src/tb/gien_prs_tb.sv"], "inc": [], "data": ["tb/tables"], "seconds": 10, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=mix", "+test=errors", "+test=ring_load", "+test=core_reset", "+test=ring_reset",
                          "+test=tap_reset", "+test=tap_powerup", "+test=tap_powerup +tap_untouched +seed=2", "+test=bist",
                          "+test=bist_fault +fault_stage=4 +fault_macro=64", "+test=update"]},
   "spec": "doc/specification.rst",
-  "model": "tb/prs_model.sv",
+  "model": "build/src/tb/prs_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},

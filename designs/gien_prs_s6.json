@@ -1,22 +1,22 @@
 {
   "top": "gien_prs",
   "files": [
-    "rtl/prs_pkg.sv",
-    "rtl/prs_sync.sv",
-    "rtl/prs_reset_sync.sv",
-    "rtl/prs_clock_gate.sv",
-    "rtl/prs_sram_256x128.sv",
-    "rtl/prs_sram_256x64.sv",
-    "rtl/prs_bist_collar.sv",
-    "rtl/prs_table.sv",
-    "rtl/prs_extract.sv",
-    "rtl/prs_stage.sv",
-    "rtl/prs_ingress.sv",
-    "rtl/prs_output.sv",
-    "rtl/prs_ring_node.sv",
-    "rtl/prs_mbist.sv",
-    "rtl/prs_tap.sv",
-    "rtl/gien_prs.sv"
+    "build/s6/src/rtl/prs_pkg.sv",
+    "build/s6/src/rtl/prs_sync.sv",
+    "build/s6/src/rtl/prs_reset_sync.sv",
+    "build/s6/src/rtl/prs_clock_gate.sv",
+    "build/s6/src/rtl/prs_sram_256x128.sv",
+    "build/s6/src/rtl/prs_sram_256x64.sv",
+    "build/s6/src/rtl/prs_bist_collar.sv",
+    "build/s6/src/rtl/prs_table.sv",
+    "build/s6/src/rtl/prs_extract.sv",
+    "build/s6/src/rtl/prs_stage.sv",
+    "build/s6/src/rtl/prs_ingress.sv",
+    "build/s6/src/rtl/prs_output.sv",
+    "build/s6/src/rtl/prs_ring_node.sv",
+    "build/s6/src/rtl/prs_mbist.sv",
+    "build/s6/src/rtl/prs_tap.sv",
+    "build/s6/src/rtl/gien_prs.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,8 +51,8 @@
   "bench": {
     "top": "gien_prs_tb",
     "files": [
-      "tb/prs_model.sv",
-      "tb/gien_prs_tb.sv"
+      "build/s6/src/tb/prs_model.sv",
+      "build/s6/src/tb/gien_prs_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -79,7 +79,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/prs_model.sv",
+  "model": "build/s6/src/tb/prs_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64"

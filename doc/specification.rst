@@ -345,6 +345,13 @@ When it finishes, the controller sets done, and pass if no fail bit is set. Marc
 C- leaves every table at 0, so the host reloads the tables and sets parse enable
 again before traffic resumes. A start while BIST runs is ignored.
 
+The TAP reads the status as one word. The core offers a copy of busy, done, pass
+and the fail bits with a toggle, and loads a new copy only after the TAP's
+acknowledge of the last one has come back through a synchronizer, so the copy never
+changes while TCK samples it. A capture therefore reads a word that the core held,
+from before a change or after it, at most 10 TCK cycles late. Test-Logic-Reset holds
+the acknowledge low, which starts the handshake from a known state.
+
 Modes
 -----
 
@@ -418,12 +425,13 @@ Clocks and crossings
    * - BIST start pulse
      - TCK to core
      - synchronizer, rising edge detected in the core
-   * - BIST busy, done
+   * - BIST status word (busy, done, pass, fail)
      - core to TCK
+     - handshake: the word is held from each offer until the acknowledge
+       returns, and the TAP loads it on its synchronized offer
+   * - BIST status offer, acknowledge
+     - core to TCK, TCK to core
      - synchronizers
-   * - BIST pass and fail bits
-     - core to TCK
-     - qualified by the synchronized done
    * - resets
      - pin to domain
      - reset synchronizer

@@ -302,8 +302,9 @@ significant bit first from ``tap_tdi`` towards ``tap_tdo``. Codes and values com
      - unused
      - 0
 
-A passing run reads 0x0006. Busy and done cross to TCK through two-flop synchronizers,
-and pass and fail are gated by the synchronized done, so they read 0 until done does.
+A passing run reads 0x0006. The status crosses to TCK as one word through a
+handshake, so every capture reads a word that the core held, at most 10 TCK cycles
+late. Pass and fail read 0 until done does.
 
 IDCODE of each level
 ~~~~~~~~~~~~~~~~~~~~
@@ -401,16 +402,18 @@ words (``STATE_BITS`` is 8), 2,560 cycles. A drain of ``DRAIN_LAST`` + 1 = 8 cyc
 follows (``DRAIN_LAST`` is ``NUM_STAGES`` + 2), which covers the command's trip through
 the five stage registers and the compare behind the last macros, and done rises 2,568
 cycles after the start is taken. Taking the start costs up to 3 more cycles (two
-synchronizer flops and the edge detector), 2,571 in all, 2.142 us at 833.3 ps. Done then
-needs two TCK cycles to cross the TAP's synchronizer.
+synchronizer flops and the edge detector), 2,571 in all, 2.142 us at 833.3 ps. The done
+word then needs up to 10 TCK cycles to reach the TAP, since it can wait behind a word
+offered just before it.
 
 In the six-stage part ``DRAIN_LAST`` is 8, for six stage registers, so the drain takes
 9 cycles, done rises 2,569 cycles after the start is taken, and the run takes 2,572
 cycles in all, 2.143 us.
 
-The STIL pattern of either part waits 110 TCK cycles, 2.20 us, which covers the 2,571 or
-2,572 core cycles and the two TCK cycles. The status is captured at the rising edge of
-the 13th cycle of the status macro, 2.47 us after the start pulse rises.
+The STIL pattern of either part waits 118 TCK cycles, 2.36 us, which covers the 2,571 or
+2,572 core cycles and the 10 TCK cycles of the status handshake. The status is captured
+at the rising edge of the 13th cycle of the status macro, 2.63 us after the start pulse
+rises.
 
 Reading a fail
 ~~~~~~~~~~~~~~
@@ -608,9 +611,9 @@ In ``capture_core``, ``core_clk`` rises at 5.000 ns and 5.769 ns and is high for
 timing each 20 ns TCK cycle carries 26 ``core_clk`` pulses instead of 24.
 
 Memory BIST takes the six-stage part's 2,572 core cycles from the start pulse,
-which is 1.978 us at 769.2 ps. The STIL pattern waits 101 TCK cycles, 2.02 us,
-the 2,572 core cycles rounded up to whole TCK cycles and two more for the done
-synchronizer. The status is then captured 2.29 us after the start pulse rises.
+which is 1.978 us at 769.2 ps. The STIL pattern waits 109 TCK cycles, 2.18 us,
+the 2,572 core cycles rounded up to whole TCK cycles and 10 more for the status
+handshake. The status is then captured 2.45 us after the start pulse rises.
 
 Chains of the grade
 ~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,13 @@
 # Flow guards
 
 # Read constraints and fail on any name that matches nothing
-proc read_constraints {file} {
+proc read_constraints {files} {
+    foreach file $files {
+        read_constraints_file $file
+    }
+}
+
+proc read_constraints_file {file} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     set ::unmatched_names {}
     foreach query $queries {

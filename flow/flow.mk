@@ -4,13 +4,14 @@ SHELL := bash
 
 # Levels
 # The five-stage part builds in build/ and the six-stage derivative in build/s6/. Each level's design
-# file gives its RTL defines, and the flow settings give each its own outline. The functional ECO on the
-# five-stage part, gien_prs_eco1, builds in build/eco1/ from the patched copy of the RTL and bench in
-# build/eco1/src/, and starts from the five-stage part's routed database in build/flow/. The six-stage
-# part's 1.3 GHz grade, gien_prs_s6_fast, builds in build/s6_fast/ from the released RTL with its own mode
-# files in constraints/gien_prs_s6_fast/, and is checked against the six-stage part's routed database.
-# The grade's metal-only ECO, gien_prs_s6_fast_eco1, builds in build/s6_fast_eco1/ from its own patched
-# copy, and edits the grade's routed database in build/s6_fast/flow/ with the grade's mode files.
+# file gives its RTL defines, and the flow settings give each its own outline. Every level builds from a
+# copy of rtl/ and tb/ in its own src/ folder, with the level's ECO patches and then the crossing repairs
+# of eco/repairs/ applied. The functional ECO on the five-stage part, gien_prs_eco1, builds in build/eco1/
+# and starts from the five-stage part's routed database in build/flow/. The six-stage part's 1.3 GHz
+# grade, gien_prs_s6_fast, builds in build/s6_fast/ with its own mode files in
+# constraints/gien_prs_s6_fast/, and is checked against the six-stage part's routed database. The grade's
+# metal-only ECO, gien_prs_s6_fast_eco1, builds in build/s6_fast_eco1/ and edits the grade's routed
+# database in build/s6_fast/flow/ with the grade's mode files.
 LEVEL ?= gien_prs
 ECO_LEVEL :=
 ECO_STAGE :=
@@ -51,11 +52,12 @@ SYNTH_SDC := $(MODE_DIR)/func.sdc
 CORE_PERIOD_NS := $(shell python3 -c "import json; print([c['period_ns'] for c in json.load(open('$(DESIGN_JSON)'))['clocks'] if c['port'] == 'core_clk'][0])")
 export LEVEL DESIGN_JSON RTL_DEFINES SYNTH_DIR FLOW_DIR THREADS FLOW_HOME PLACE_SEED SYNTH_SDC
 
-# The RTL and bench that a level builds and simulates: rtl/ and tb/ as released, or the ECO's patched copy
-SOURCE_ROOT := $(if $(ECO_LEVEL),$(BUILD)/src,.)
+# The RTL and bench that a level builds and simulates: its patched copy of rtl/ and tb/
+SOURCE_ROOT := $(BUILD)/src
 RELEASED_RTL := rtl/prs_pkg.sv $(filter-out rtl/prs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RTL_FILES := $(if $(ECO_LEVEL),$(addprefix $(SOURCE_ROOT)/,$(RELEASED_RTL)),$(RELEASED_RTL))
-FLOW_SDC := $(MODE_DIR)/func.sdc constraints/clocks.sdc constraints/interfaces.sdc constraints/ring_crossings.sdc
+RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(RELEASED_RTL))
+FLOW_SDC := $(MODE_DIR)/func.sdc constraints/clocks.sdc constraints/interfaces.sdc constraints/ring_crossings.sdc \
+            constraints/ring_handshake.sdc
 FLOW_COMMON := flow/settings.tcl flow/checks.tcl flow/path_classes.tcl
 export RTL_FILES
 
@@ -172,7 +174,7 @@ flow_guards_catch: $(FLOW_DIR)/6_scan_stitch.odb
 # Global and detailed routing may take more threads than the other stages (make ROUTE_THREADS=8).
 ROUTE_THREADS ?= $(THREADS)
 PYTHON_EXE ?= python3
-FLOW_CLOCKED := flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_SDC) $(if $(GRADE_LEVEL),$(MODE_DIR)/shift.sdc)
+FLOW_CLOCKED := flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_SDC) $(MODE_DIR)/shift.sdc constraints/scan_ports.sdc
 
 .PHONY: cts global_route detail_route eco gds routed_picture congestion_picture layout
 
@@ -215,7 +217,10 @@ $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/11_eco.sum
 # of rtl/ and tb/ in $(BUILD)/src, which fails on any patch that does not apply exactly. The ECO stage
 # then edits the release database into $(FLOW_DIR), which the GDS, pictures and checks read.
 ECO_DIR := eco/$(ECO_LEVEL)
-ECO_PATCHES := $(addprefix $(ECO_DIR)/,rtl.patch model.patch bench.patch)
+ECO_PATCHES := $(if $(ECO_LEVEL),$(addprefix $(ECO_DIR)/,rtl.patch model.patch bench.patch))
+# The crossing repairs go on last, since their hunks lie outside every ECO patch's
+REPAIR_PATCHES := eco/repairs/rtl.patch
+SOURCE_PATCHES := $(ECO_PATCHES) $(REPAIR_PATCHES)
 RELEASE_THREADS := 4
 
 # Each ECO level's start: the five-stage ECO adds cells to the five-stage part, and the grade's metal-only
@@ -236,14 +241,15 @@ eco_sources: $(SOURCE_ROOT)/applied
 release_db: $(FLOW_DIR)/release_db.sha256
 functional_eco metal_eco: $(FINAL_ODB)
 
-ifneq ($(ECO_LEVEL),)
-$(BUILD)/src.sum: $(RELEASED_RTL) $(sort $(shell find tb -type f)) $(ECO_PATCHES) scripts/apply_patches.sh FORCE
+$(BUILD)/src.sum: $(RELEASED_RTL) $(sort $(shell find tb -type f)) $(SOURCE_PATCHES) scripts/apply_patches.sh FORCE
 	$(content_sum)
 $(SOURCE_ROOT)/applied: $(BUILD)/src.sum
-	@echo "Applying the patches of $(ECO_LEVEL)"
-	@scripts/apply_patches.sh . $(SOURCE_ROOT) $(ECO_PATCHES)
+	@echo "Applying the patches of $(LEVEL)"
+	@scripts/apply_patches.sh . $(SOURCE_ROOT) $(SOURCE_PATCHES)
 	@touch $@
 $(RTL_FILES) $(SOURCE_ROOT)/tb/files.f: $(SOURCE_ROOT)/applied ;
+
+ifneq ($(ECO_LEVEL),)
 
 # The release database and its hash, checked at every call
 $(FLOW_DIR)/release_db.sha256: FORCE
@@ -443,7 +449,7 @@ $(VIEWS_DIR)/scan_chains.def $(VIEWS_DIR)/scan_chains.rpt &: $(FLOW_DIR)/final.o
 
 # Scan chains, shift and capture procedures and the TAP sequences in STIL, checked against the netlist
 # An ECO level's file takes the TAP's codes from its patched copy of the RTL, since its IDCODE may differ.
-LEVEL_RTL := $(if $(ECO_LEVEL),$(SOURCE_ROOT)/rtl,rtl)
+LEVEL_RTL := $(SOURCE_ROOT)/rtl
 STIL_SOURCES := scripts/write_stil.py scripts/stil.py $(LEVEL_RTL)/prs_pkg.sv $(LEVEL_RTL)/prs_tap.sv $(LEVEL_RTL)/prs_mbist.sv \
     $(MODE_DIR)/shift.sdc $(MODE_DIR)/capture.sdc $(MODE_DIR)/mbist.sdc
 $(VIEWS_DIR)/gien_prs.stil: $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.tsv $(STIL_SOURCES)

@@ -24,7 +24,10 @@ proc inline_sources {file} {
     return $result
 }
 
-set lines [inline_sources $source_sdc]
+set lines {}
+foreach file $source_sdc {
+    lappend lines {*}[inline_sources $file]
+}
 set clocks {}
 foreach line $lines {
     foreach {match clock} [regexp -all -inline {\[at_mean_arrival (\S+)\]} $line] {

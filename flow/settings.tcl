@@ -24,9 +24,16 @@ set mode_dir constraints
 if {[info exists mode_dirs($settings_level)]} {
     set mode_dir $mode_dirs($settings_level)
 }
+# Files that the sign-off configurations add to a mode after its own
+array set mode_additions {
+    func constraints/ring_handshake.sdc
+    capture constraints/ring_handshake.sdc
+    mbist constraints/ring_handshake.sdc
+    shift constraints/scan_ports.sdc
+}
 proc mode_sdc {mode} {
-    global mode_dir
-    return $mode_dir/$mode.sdc
+    global mode_dir mode_additions
+    return [list $mode_dir/$mode.sdc {*}[lindex [array get mode_additions $mode] 1]]
 }
 set flow_sdc [mode_sdc func]
 

@@ -274,11 +274,10 @@ def read_rtl(rtl_dir, defines):
     status_bits = re.search(r"localparam int STATUS_BITS = (\d+);", tap)
     ir_width = re.search(r"logic \[(\d+):0\]\s+ir_shift;", tap)
     ir_capture = re.search(r"state == CAPTURE_IR\) begin\s*ir_shift <= (\w+);", tap)
-    layout = re.search(r"assign status = STATUS_BITS'\(\{bist_fail & \{NUM_MACROS\{done_sync\}\}, "
-                       r"bist_pass & done_sync, done_sync, busy_sync\}\);", tap)
+    layout = "prs_sync u_offer_sync" in tap and "dr <= 32'(status_held);" in tap
     if not (status_bits and ir_width and ir_capture and layout):
         raise ValueError("prs_tap.sv no longer has the status width, instruction register, IR capture value "
-                         "and status layout (fail, pass, done, busy) that this script reads")
+                         "and status handshake that this script reads")
     facts["STATUS_BITS"] = int(status_bits.group(1))
     if facts["NUM_MACROS"] + 3 > facts["STATUS_BITS"]:
         raise ValueError(f"busy, done, pass and {facts['NUM_MACROS']} fail bits do not fit in the "
@@ -294,9 +293,10 @@ def read_rtl(rtl_dir, defines):
     drain = re.search(r"localparam logic \[7:0\] DRAIN_LAST = 8'\(([^)]*)\);", mbist)
     paired = "assign paired = (element != 3'd0) & (element < ELEMENT_LAST);" in mbist
     synchronizer = "prs_sync u_start_sync" in mbist and "assign start = start_sync & ~start_prev & ~busy_q;" in mbist
-    if not (last and drain and paired and synchronizer):
-        raise ValueError("prs_mbist.sv no longer has the March C- elements, drain and start detector that this "
-                         "script counts")
+    offer = "status_q <= {fail, pass, done_q, busy_q};" in mbist and "offer_q <= ~taken_sync;" in mbist
+    if not (last and drain and paired and synchronizer and offer):
+        raise ValueError("prs_mbist.sv no longer has the March C- elements, drain, start detector and status "
+                         "offer that this script counts")
     depth = 2 ** facts["STATE_BITS"]
     elements = int(last.group(1)) + 1
     operations = depth * (1 + 2 * (elements - 2) + 1)
@@ -308,6 +308,10 @@ def read_rtl(rtl_dir, defines):
 
     # two synchronizer stages and the edge detector
     facts["BIST_START_CYCLES"] = 3
+
+    # The done word can wait behind a word offered just before it. Each offer takes two synchronizer flops,
+    # the load and a TCK cycle of settling, and the acknowledge a TCK cycle of core edges.
+    facts["STATUS_TCK"] = 10
     return facts
 
 
@@ -474,7 +478,7 @@ def write(args, netlist, chains, facts, shift, capture, mbist):
     tck = mbist["tck_period"]
     core_pulses = int(math.floor(tck / mbist["core_period"] + 1e-6))
     ring_pulses = int(math.floor(tck / mbist["ring_period"] + 1e-6))
-    wait = math.ceil((facts["BIST_START_CYCLES"] + facts["BIST_CYCLES"]) * mbist["core_period"] / tck) + 2
+    wait = math.ceil((facts["BIST_START_CYCLES"] + facts["BIST_CYCLES"]) * mbist["core_period"] / tck) + facts["STATUS_TCK"]
     out = Writer()
 
     # Header
@@ -701,7 +705,7 @@ def write(args, netlist, chains, facts, shift, capture, mbist):
     out.add("Macro tap_mbist_start;", 1)
     out.add(f"Ann {{* {facts['BIST_START_CYCLES']} core cycles to take the start, {facts['BIST_OPERATIONS']} March "
             f"C- operations on {facts['BIST_DEPTH']} words and {facts['BIST_DRAIN']} of drain, at "
-            f"{mbist['core_period'] * 1000:.1f} ps, then two TCK cycles for the synchronized done: {wait} TCK "
+            f"{mbist['core_period'] * 1000:.1f} ps, then {facts['STATUS_TCK']} TCK cycles for the status handshake: {wait} TCK "
             f"cycles *}}", 1)
     out.add(f"Loop {wait} {{ V {{ tap_pins = P00L; }} }}", 1)
     out.add("Macro tap_mbist_status;", 1)
@@ -976,14 +980,15 @@ def check(path, netlist, facts, shift, capture, mbist, chain_file=None):
     try:
         wait = stil.pattern_wait(top, vectors, "tap_mbist_start", "tap_mbist_status")
         period, _ = tables["tap"]
-        needed = (facts["BIST_START_CYCLES"] + facts["BIST_CYCLES"]) * mbist["core_period"] + 2 * mbist["tck_period"]
+        needed = ((facts["BIST_START_CYCLES"] + facts["BIST_CYCLES"]) * mbist["core_period"]
+                  + facts["STATUS_TCK"] * mbist["tck_period"])
         if wait * period < needed:
             problems.append(f"the pattern waits {wait} TCK cycles, {wait * period:.1f} ns, and BIST needs "
                             f"{needed:.1f} ns")
     except (stil.StilError, KeyError) as error:
         problems.append(str(error))
     checks.check(problems, f"the pattern waits out {facts['BIST_START_CYCLES'] + facts['BIST_CYCLES']} core cycles "
-                           f"of memory BIST at {mbist['core_period'] * 1000:.1f} ps and two TCK cycles")
+                           f"of memory BIST at {mbist['core_period'] * 1000:.1f} ps and {facts['STATUS_TCK']} TCK cycles")
 
     print(f"STIL check: {checks.passed} passed, {checks.failed} failed")
     return checks.failed

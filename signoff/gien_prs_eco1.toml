@@ -46,19 +46,19 @@ model = ["tb/models/fakeram_256x64.v"]
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/ring_handshake.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/scan_ports.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["constraints/capture.sdc", "constraints/ring_handshake.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+sdc = ["constraints/mbist.sdc", "constraints/ring_handshake.sdc"]
 
 # Scan
 [[inserted]]
@@ -99,9 +99,9 @@ reason = "with scan_mode at 1 a low reset pin resets its domain at once; the tes
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_stage[*].u_node.request", "u_node_0.request", "g_stage[*].u_node.ack", "u_node_0.ack", "u_tap.bist_start", "u_mbist.busy_q", "u_mbist.done_q"]
-to = ["g_stage[*].u_node.u_req_sync.stage1_q", "u_node_0.u_req_sync.stage1_q", "g_stage[*].u_node.u_ack_sync.stage1_q", "u_node_0.u_ack_sync.stage1_q", "u_mbist.u_start_sync.stage1_q", "u_tap.u_busy_sync.stage1_q", "u_tap.u_done_sync.stage1_q"]
-reason = "ring request and acknowledge levels, the BIST start pulse of one TCK period, and the BIST busy and done levels each pass a two-flop synchronizer"
+from = ["g_stage[*].u_node.request", "u_node_0.request", "g_stage[*].u_node.ack", "u_node_0.ack", "u_tap.bist_start", "u_mbist.offer_q", "u_tap.taken"]
+to = ["g_stage[*].u_node.u_req_sync.stage1_q", "u_node_0.u_req_sync.stage1_q", "g_stage[*].u_node.u_ack_sync.stage1_q", "u_node_0.u_ack_sync.stage1_q", "u_mbist.u_start_sync.stage1_q", "u_tap.u_offer_sync.stage1_q", "u_mbist.u_taken_sync.stage1_q"]
+reason = "ring request and acknowledge levels, the BIST start pulse of one TCK period, and the BIST status offer and its acknowledge each pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -115,6 +115,6 @@ reason = "the core holds the read data while it acknowledges, and the node takes
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_stage[*].u_stage.u_table.u_collar.fail", "u_mbist.done_q"]
-to = ["u_tap.dr"]
-reason = "pass and fail stand still once BIST is done, and the TAP captures them only while its synchronized done is 1"
+from = ["u_mbist.status_q"]
+to = ["u_tap.status_held"]
+reason = "the core holds its BIST status word from each offer until the TAP acknowledges it, and the TAP loads the word only on its synchronized offer"

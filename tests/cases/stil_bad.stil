@@ -307,7 +307,7 @@ Pattern tap_bist {
   V { tap_pins = 000L; }
   Macro tap_idcode;
   Macro tap_mbist_start;
-  Ann {* 3 core cycles to take the start, 2560 March C- operations on 256 words and 8 of drain, at 833.3 ps, then two TCK cycles for the synchronized done: 110 TCK cycles *}
-  Loop 110 { V { tap_pins = P00L; } }
+  Ann {* 3 core cycles to take the start, 2560 March C- operations on 256 words and 8 of drain, at 833.3 ps, then 10 TCK cycles for the status handshake: 118 TCK cycles *}
+  Loop 118 { V { tap_pins = P00L; } }
   Macro tap_mbist_status;
 }
