@@ -380,7 +380,7 @@ stil_catches: eco_sources
 	    { echo "FAIL: the STIL check refused the file as written"; grep "^FAIL" $(TEST_DIR)/stil_bad/written.log; exit 1; }
 	@python3 scripts/write_stil.py --netlist tests/cases/stil_bad.v --check tests/cases/stil_bad.stil $(CASE_DEFINES) --rtl $(LEVEL_RTL) \
 	    > $(STIL_BAD_LOG) 2>&1 || true
-	@if grep -qF "STIL check: 6 passed, 4 failed" $(STIL_BAD_LOG) && \
+	@if grep -qF "STIL check: 7 passed, 4 failed" $(STIL_BAD_LOG) && \
 	    grep -qF 'chain_0 cell 1: u_a.q[2]$$_DFF_P_ SI comes from u_a.q[1]$$_DFF_P_' $(STIL_BAD_LOG) && \
 	    grep -qF 'chain_0 cell 3: u_a.q[3]$$_DFF_P_ is not marked !' $(STIL_BAD_LOG) && \
 	    grep -qF 'chain_1 has ScanLength 5 and 4 cells' $(STIL_BAD_LOG) && \
@@ -392,9 +392,17 @@ stil_catches: eco_sources
 	@python3 scripts/write_stil.py --netlist $(TEST_DIR)/stil_bad/inverted_enable.v --chains tests/cases/stil_bad_chains.tsv \
 	    $(CASE_DEFINES) --rtl $(LEVEL_RTL) --out $(TEST_DIR)/stil_bad/inverted_enable.stil > $(TEST_DIR)/stil_bad/inverted_enable.log 2>&1 || true
 	@if grep -qF 'chain_0: u_a.q[0]$$_DFF_P_ SE is not driven by scan_en' $(TEST_DIR)/stil_bad/inverted_enable.log && \
-	    grep -qF 'STIL check: 9 passed, 2 failed' $(TEST_DIR)/stil_bad/inverted_enable.log; then \
+	    grep -qF 'STIL check: 10 passed, 2 failed' $(TEST_DIR)/stil_bad/inverted_enable.log; then \
 	    echo "PASS: the STIL check caught scan_en inverted on its way to the SE pins and the scan_out gates"; \
 	else echo "FAIL: the STIL check passed an inverted scan_en"; grep "^\(FAIL\|STIL check\)" $(TEST_DIR)/stil_bad/inverted_enable.log; exit 1; fi
+	@sed -e '/^  capture_core {/,/^  }/{s/V { scan_en = 0; shift_clocks/V { scan_en = 1; shift_clocks/; s/V { core_clk = C;/V { scan_en = 0; core_clk = C;/}' \
+	    $(TEST_DIR)/stil_bad/written.stil > $(TEST_DIR)/stil_bad/late_enable.stil
+	@python3 scripts/write_stil.py --netlist tests/cases/stil_bad.v --check $(TEST_DIR)/stil_bad/late_enable.stil \
+	    --chains tests/cases/stil_bad_chains.tsv $(CASE_DEFINES) --rtl $(LEVEL_RTL) > $(TEST_DIR)/stil_bad/late_enable.log 2>&1 || true
+	@if grep -qF 'capture_core strobes scan_out[0] 4.000 ns after scan_en changes' $(TEST_DIR)/stil_bad/late_enable.log && \
+	    grep -qF 'STIL check: 9 passed, 2 failed' $(TEST_DIR)/stil_bad/late_enable.log; then \
+	    echo "PASS: the STIL check caught scan_out strobed in the cycle in which scan_en falls"; \
+	else echo "FAIL: the STIL check passed a strobe in the cycle of a scan_en change"; grep "^\(FAIL\|STIL check\)" $(TEST_DIR)/stil_bad/late_enable.log; exit 1; fi
 
 # Chain report and the hand-off chain definitions. Those of another layout than the final one go to the
 # test folder, so that the views never take them.

@@ -145,11 +145,16 @@ shows the last cell's captured value through its QN. The ECO stage of the layout
 mode met with 4,580.3 ps of setup slack at SS and 9.0 ps of hold at FF, and in the
 six-stage part with 4,628.9 ps and 9.0 ps.
 
-``scan_en`` reaches every SE pin and clock gate test enable through buffers, and only
-the shift constraints time it, as an input with a 5 ns budget. Change it only in a cycle
-without clock pulses: raise it one cycle before the first shift pulse, and lower it one
-cycle before the launch pulse. ``load_unload``, ``capture_core`` and ``capture_ring`` do
-so.
+``scan_en`` reaches every SE pin and clock gate test enable through buffers. The shift
+mode times it and ``scan_mode`` as inputs with a 5 ns budget, at SS and FF. The shift
+mode file holds both by case analysis, and ``constraints/scan_ports.sdc``, which sign-off
+and the flow add to that mode, releases them so that their paths are timed. Change
+``scan_en`` only in a cycle without clock pulses: raise it one cycle before the first
+shift pulse, and lower it one cycle before the launch pulse. ``load_unload``,
+``capture_core`` and ``capture_ring`` do so. The path from ``scan_en`` through the gate
+of each ``scan_out`` is not timed, because a 5 ns budget at both ends fills the cycle, so
+no pattern may strobe ``scan_out`` within a cycle of a change of ``scan_en``. The STIL
+check fails a file that does.
 
 Chains
 ~~~~~~

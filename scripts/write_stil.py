@@ -939,6 +939,44 @@ def check(path, netlist, facts, shift, capture, mbist, chain_file=None):
     checks.check(problems, f"capture_core and capture_ring give two pulses {capture['core_period'] * 1000:.1f} ps "
                            f"and {capture['ring_period']} ns apart on one clock, after scan_en falls")
 
+    # Strobes of scan_out against changes of scan_en
+    # The shift constraints leave the path from scan_en to scan_out untimed, which holds only while every
+    # strobe comes a whole cycle after scan_en last changed.
+    problems = []
+    strobes = 0
+    for name in ("load_unload", "capture_core", "capture_ring"):
+        try:
+            cycles, state, table = vectors.run(name, entered)
+            if name == "load_unload":
+                shift_statements = [item for item in vectors.macros[name].block if item.keyword == "Shift"]
+                vectors.walk(shift_statements[0].block, state, table, cycles)
+            # Count the procedure's first setting of scan_en as a change, whatever came before it
+            start = 0.0
+            changed = None
+            level = None
+            for table, values in cycles:
+                period, waves = tables[table]
+                if values.get("scan_en") != level:
+                    level = values.get("scan_en")
+                    drives = [when for when, event in waves["scan_en"][level] if event in ("D", "U")]
+                    changed = start + (drives[0] if drives else 0.0)
+                for chain in chains:
+                    output = chain["ScanOut"]
+                    character = "L" if values.get(output) == "#" else values.get(output)
+                    for when, event in waves.get(output, {}).get(character, []):
+                        if event not in ("L", "H", "T"):
+                            continue
+                        strobes += 1
+                        if changed is not None and start + when - changed < period:
+                            problems.append(f"{name} strobes {output} {start + when - changed:.3f} ns after "
+                                            f"scan_en changes, within its {period} ns cycle")
+                start += period
+        except (stil.StilError, KeyError, IndexError) as error:
+            problems.append(f"{name}: {error}")
+    if not strobes:
+        problems.append("load_unload, capture_core and capture_ring strobe no scan_out")
+    checks.check(problems, "every strobe of scan_out comes a whole cycle after scan_en last changed")
+
     # TAP macros against the RTL's codes
     problems = []
     wanted_scans = {
