@@ -1,1 +1,1 @@
-dd84edf3f6cc7c46387684a919638b94ec6b5fe135538dc834cc17cbb3665072  build/flow/final.def
+b6d7cafbb281f743ea233e0be8a7d6f12b62a0d5aea6fd30e1cafd3249015d54  build/flow/final.def

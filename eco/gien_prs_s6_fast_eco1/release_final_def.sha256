@@ -1,1 +1,1 @@
-d729af4c4025a2c67e55a6fab57a8ef0ba6ad51075ae3e0a790c27fa34f6f718  build/s6_fast/flow/final.def
+12894beccb3ed702620fbc6bf18a2e42e05dbaf88240696ddf4cbbc03364827e  build/s6_fast/flow/final.def
