@@ -265,7 +265,7 @@ for {set k 0} {$k < $stages} {incr k} {
         set gates {}
         foreach entry $bits {
             set gate [[dict get $entry data_driver] getInst]
-            if {[[$gate getMaster] getName] ni {NOR2xp33_ASAP7_75t_SL NOR2xp33_ASAP7_75t_L NOR2xp33_ASAP7_75t_R}} {
+            if {![string match NOR2x*_ASAP7_75t_* [[$gate getMaster] getName]]} {
                 error "out_vector bit [dict get $entry bit] of stage $stage is driven by a [[$gate getMaster] getName], not a NOR2"
             }
             if {[pin_net $gate A] ne [dict get $entry inverted]} {
