@@ -1099,7 +1099,7 @@ The last stage's tag bits reach ``out_vector[431:424]`` through NOR2 gates of
 the output register's clear, NOR(inverted tag, clear). One AO22 spare, wired as
 an OR of the clear net and "error", takes the place of the clear net on those
 eight gates, so the tag nets of stage 6 stay as they are and one cell does the
-work of eight. Its output stands about 18 um from the eight gates.
+work of eight. Its output stands about 11 to 15 um from the eight gates.
 
 IDCODE capture logic
 ~~~~~~~~~~~~~~~~~~~~
@@ -1122,11 +1122,11 @@ Plan of the edit
 and rewiring on the grade's routed database without routing or saving. It times
 the new nets with the placement's estimate of their wires, in the functional and
 shift modes at SS and FF. The plan uses 71 of the 700 spares: 30 for "error" and
-"no error" (five a stage), 40 tag gates and one AO22 for the last stage, in 18
-clusters. The IDCODE uses none. The worst new path has 47.4 ps of setup slack at
-SS (the last stage's clear through its AO22) and 32.1 ps of hold slack at FF. The
-longest new nets are the "error" and "no error" nets of stages 1, 3, 4 and 5, up to
-76 um from the error registers to the tag gates in the bands' lower rows. The
+"no error" (five a stage), 40 tag gates and one AO22 for the last stage, in 22
+clusters. The IDCODE uses none. The worst new path has 114.5 ps of setup slack at
+SS (the last stage's clear through its AO22) and 42.4 ps of hold slack at FF. The
+longest new nets are the "error" and "no error" nets of stages 1, 2, 4 and 5, up to
+77 um from the error registers to the tag gates in the bands' lower rows. The
 tables below are generated from the plan's report, and the routed figures are in
 the ECO's run record.
 
@@ -1150,7 +1150,7 @@ placement, clock tree and base layers, and bounds these figures:
        orientation
    * - ``nets_rerouted``
      - at most 350
-     - the plan touches 175 nets (the tag, error and clear nets whose pins
+     - the plan touches 178 nets (the tag, error and clear nets whose pins
        change, the spares' tie and output nets, and five IDCODE nets), and as
        many again are allowed for the router's moves of neighbouring wires. In
        the five-stage ECO of release 1.2 the router moved 62 neighbours for 788
