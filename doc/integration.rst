@@ -115,6 +115,13 @@ pins (``make lef_pins``).
 Constraints
 -----------
 
+Each mode is timed with its mode file and one added file. The func, capture and
+mbist modes add the ring handshake bounds (the node's request and acknowledge
+crossings, 400 ps each), and the shift mode adds the release of ``scan_en`` and
+``scan_mode`` from case analysis, so that their 5 ns budgets are timed, with the
+path from ``scan_en`` through each ``scan_out`` gate left untimed. The plain
+hand-off files carry both.
+
 The block's port budgets count from the mean clock arrival at its registers,
 so they follow the block's own clock tree. The signed-off constraints find that
 point while they are read, with the sign-off command's Tcl helper. In the
