@@ -77,8 +77,8 @@ reason = "each reset pin enters its own domain through a two-flop reset synchron
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
-modes = ["capture"]
-reason = "with scan_mode at 1 a low reset pin resets its domain at once; the tester holds the pins steady through capture"
+modes = ["capture", "shift"]
+reason = "with scan_mode at 1 a low reset pin resets its domain at once; the tester holds the pins steady through shift and capture"
 
 [[crossing]]
 scheme = "synchroniser"
