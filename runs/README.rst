@@ -207,3 +207,12 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - 0
      - drc 3 of 3 items pass
      - 10,578.8 (sign-off figure); 71 of 700 spares used
+   * - :doc:`022-crossing-repairs`
+     - ``71bebb1`` to ``7470a3a``, from an empty build folder
+     - every level laid out again with the crossing repairs; ECO stages on the new starts
+     - +32.9, +31.1, +38.2, +37.8 and +37.5 in the flow's timer; bound cut to 20 ps fails the request paths (-322.8)
+     - 0
+     - +5.7 to +7.7 (flow's timer)
+     - 0
+     - no limit or antenna violation
+     - 48,072, 59,029 and 59,745 cells synthesized; 405 ECO cells; 71 spares
