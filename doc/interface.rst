@@ -617,7 +617,9 @@ the field read 0:
      - 0
      - 0
 
-Pass and fail are valid only while done is 1, and read 0 otherwise.
+Pass and fail are valid only while done is 1, and read 0 otherwise. The status
+reaches the TAP as one word, so a capture reads a status that the core held, from
+before a change or after it, at most 10 ``tap_tck`` cycles late.
 
 After power-up, hold ``tap_tms`` high and give at least five ``tap_tck`` cycles
 before you use the TAP.
