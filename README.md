@@ -13,7 +13,11 @@ twelve macros, a 432-bit vector and 15 cycles (release 1.1), both at 1.2 GHz.
 sends an empty slice (release 1.2). `gien_prs_s6_fast` is the six-stage part at
 1.3 GHz in the same footprint, with 700 spare cells (release 1.3), and
 `gien_prs_s6_fast_eco1` a metal-only ECO on it from 71 of those spares, after which
-a failing stage writes tag 0 and the IDCODE reads 0x26A6_0001 (release 1.4).
+a failing stage writes tag 0 and the IDCODE reads 0x26A6_0001. Since `71bebb1`
+every level carries the crossing repairs of `eco/repairs/` (the BIST status
+crosses to the TAP as one word) and two added constraint files (the ring
+handshake bounds, and the scan ports' budgets timed in shift), and every level
+was laid out again (run [022](runs/022-crossing-repairs.rst)).
 
 <img src="runs/images/gien_prs_s6_small.png" alt="Routed six-stage layout below the supply mesh" width="640">
 
@@ -26,8 +30,11 @@ are in [tools/README.rst](tools/README.rst).
 
 The test command is `make ci`, which [.ci/run](.ci/run) calls. Every command
 builds the five-stage part in `build/`, or another level in its own folder with
-`LEVEL=`. Each ECO level starts from its part's routed DEF, which make rebuilds
-first and stops unless it has the released SHA-256.
+`LEVEL=`, from a copy of `rtl/` and `tb/` in that folder's `src/` with the level's
+patches applied. Each ECO level starts from its part's routed DEF, which make
+rebuilds first and stops unless it has the committed SHA-256. The layouts and ECO
+databases of releases 1.0 to 1.3 and of the metal-only ECO's record run rebuild at
+commit `709848b`, before the repairs.
 
 | Command | What it does |
 | --- | --- |
@@ -41,7 +48,10 @@ first and stops unless it has the released SHA-256.
 
 ## Targets and results
 
-The first row names the run that recorded each level's figures. Timing through
+The figures in this table are those of the layouts before the crossing repairs,
+and the first row names the run that recorded them. The repaired layouts' record
+runs are under way; until they land, no level is signed off on its current
+layout. Timing through
 the macros, power and IR drop rest on the SRAMs' typical-only Liberty, so they are
 estimates. `s6_fast_eco1` is `gien_prs_s6_fast_eco1`.
 
@@ -85,13 +95,25 @@ five levels in 20 minutes 42 seconds (run 021).
 
 ## What is closed and what is open
 
-Release 1.3 is signed off at four levels (run 019), and `gien_prs_s6_fast_eco1`
-reached SIGNOFF PASS in its `--record` run with every own script passing (run
-021). These items stay open, and the release notes list the other limits of the
-hand-off views and the STIL file:
+Release 1.3 was signed off at four levels (run 019), and `gien_prs_s6_fast_eco1`
+reached SIGNOFF PASS in its `--record` run (run 021), on the layouts before the
+crossing repairs. Closed since: the BIST status crossing, the ring handshake
+bounds and the scan ports' timing in shift (run 022), and the documents' reset,
+ring, table access and clock rules. These items stay open, and the release notes
+list the other limits of the hand-off views and the STIL file:
 
-* Release 1.4 has not run: the `--release` run of all five levels from a clean
-  clone, tag `v1.4`.
+* The repaired layouts of all five levels need `--record` runs with SIGNOFF PASS
+  and their own scripts, then a release run from a clean clone. Release 1.4 did
+  not run.
+* The hand-off views, the STIL files and the integration notes' layout figures
+  are those of the layouts before the repairs until `make views` runs on each new
+  layout.
+* The locked `constraints/interfaces.sdc` still gives the core-to-TCK bound the
+  reason "read by TCK only after its synchronized done bit". The bound (one TCK
+  period) is the one that the status handshake needs, but the reason names the old
+  scheme.
+* The status test cannot show skew between synchronizers, which a simulation
+  without delays does not have; the handshake removes that case by design.
 * Sign-off's rtl check leaves bit 6 of stage 0's `a_field_index[0]` to `[3]` to
   64 random runs, which found no difference. Stage 0's offset is tied to 0, so
   they load 0, but they have no reset. `make equiv` covers what they drive on the
