@@ -74,8 +74,20 @@ configuration and the flow's functional constraints.
 
 On the five-stage part's new layout the request paths carry up to 343 ps, most of
 it five buffers of the flow's hold repair. A run of sign-off's slack check with the bound
-cut to 20 ps (a copy of the configuration in the build folder) showed the bounded
-paths and failed them::
+cut to 20 ps and the scan ports' input budgets raised to 9.95 ns (a copy of the
+configuration in the build folder, ``signoff run ... --only slack -j 2``) failed
+exactly the twelve bounded endpoints, six request and six acknowledge paths, in
+the func, capture and mbist modes at every corner, and the scan ports' paths in
+shift::
+
+    fail setup/func/SS: -0.32276 ns (at least 0), g_stage[0].u_node.request$_DFFE_PP_/QN to g_stage[0].u_node.u_req_sync.stage1_q$_DFF_P_/D; 12 of 24842 endpoints miss, by 2.615 ns in all
+    fail setup/func/FF: -0.14134 ns (at least 0), u_node_0.request$_DFFE_PP_/QN to u_node_0.u_req_sync.stage1_q$_DFF_P_/D; 12 of 24842 endpoints miss, by 1.119 ns in all
+    fail setup/capture/SS: -0.32276 ns (at least 0), ...; 12 of 24830 endpoints miss, by 2.615 ns in all
+    fail setup/mbist/SS: -0.32276 ns (at least 0), ...; 12 of 24832 endpoints miss, by 2.615 ns in all
+    fail setup/shift/SS: -1.506 ns (at least 0), scan_mode to g_stage[4].u_node.out_data_q[4]$_DFF_P_/D; 12649 of 36715 endpoints miss, by 8189 ns in all
+    SIGNOFF FAIL gien_prs_tight (not signed off): 0 passed; failed: slack
+
+The worst request path in its report:
 
     Startpoint: g_stage[0].u_node.request$_DFFE_PP_ (ring_clk)
     Endpoint: g_stage[0].u_node.u_req_sync.stage1_q$_DFF_P_ (core_clk)
@@ -98,14 +110,10 @@ both budgets, and the tester never strobes ``scan_out`` within a cycle of a
 ``scan_en`` change, so the file gives it a false path, and the STIL check now fails
 a file that strobes sooner (``make stil_catches`` plants a ``scan_en`` fall in the
 launch vector: "capture_core strobes scan_out[0] 4.000 ns after scan_en changes").
-The layouts were restarted from the tree stage with it. The same sliced run with
-a 9.95 ns budget on both ports failed the shift mode at SS::
-
-    scan_en -> g_stage[0].u_stage.u_gate_a.u_icg         slack -1.0389
-    scan_mode -> g_stage[4].u_node.out_data_q[4]$_DFF_P_  slack -1.5060
-
-The ``scan_en`` tree reaches a clock gate's SE pin about 830 ps after the port, so
-at the 5 ns budget the path has about 3.9 ns to spare.
+The layouts were restarted from the tree stage with it. In the run above with a
+9.95 ns budget, the ``scan_en`` tree reached a clock gate's SE pin about 830 ps
+after the port (slack -1.039 ns), so at the 5 ns budget that path has about
+3.9 ns to spare.
 
 Layouts
 -------
