@@ -123,3 +123,56 @@ proc check_supplies {placed} {
     }
     puts "Supplies: every supply pin is on its net and the grid is whole"
 }
+
+# Port buffers
+# Sign-off wants a buffer or inverter between every signal port and its logic. buffer_ports skips a port that
+# already drives a repair buffer, and a later repair may take that buffer out, so every port's buffer is
+# kept from the tree stage on, and each stage after it fails on a port without one.
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        return skip
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+        return skip
+    }
+    if {[llength $iterms] != 1} {
+        return ""
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master] && ![string match INV* $master]} {
+        return ""
+    }
+    return $inst
+}
+
+proc keep_port_buffers {} {
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set buffer [port_buffer $bterm]
+        if {$buffer ni {"" skip}} {
+            $buffer setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "Ports: $kept port buffers kept"
+}
+
+proc check_port_buffers {} {
+    set missing {}
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set buffer [port_buffer $bterm]
+        if {$buffer eq ""} {
+            lappend missing [$bterm getName]
+        } elseif {$buffer ne "skip"} {
+            incr count
+        }
+    }
+    if {[llength $missing]} {
+        error "ports that meet logic with no buffer of their own: [join $missing {, }]"
+    }
+    puts "Ports: each of $count signal ports meets a buffer of its own"
+}

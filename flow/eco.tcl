@@ -25,12 +25,46 @@ if {$::env(LEVEL) in $enable_slew_levels} {
     puts "Timing: $enable_limits limits broken with scan_en free in the functional mode"
 }
 
+# Find ports that meet logic with no buffer
+# A repair after the tree stage can take out the buffer that a port was given.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer_cell BUFx3_ASAP7_75t_L
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+    if {[port_buffer $bterm] eq ""} {
+        lappend bare_ports $bterm
+    }
+}
+puts "Ports: [llength $bare_ports] ports meet logic with no buffer of their own"
+
 # Repair hold below a small margin too, since the flow's extraction read hold at FF about a picosecond
 # better than sign-off did.
-if {$setup_slack < 0.0 || $hold_slack < $eco_hold_margin || $limits || $enable_limits} {
+if {$setup_slack < 0.0 || $hold_slack < $eco_hold_margin || $limits || $enable_limits || [llength $bare_ports]} {
     # Repair the failing ends and limits between the rows' fillers
     remove_fillers
     global_route -start_incremental
+
+    # Give each bare input port a buffer beside its pin, ahead of its loads
+    set index 0
+    foreach bterm $bare_ports {
+        if {[$bterm getIoType] ne "INPUT"} {
+            error "output port [$bterm getName] meets logic with no buffer, which the ECO stage does not mend"
+        }
+        set loads {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        set box [$bterm getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+        set buffer [get_name [insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads -location [list $x $y] \
+            -buffer_name port_buffer_$index -net_name port_net_$index]]
+        [$block findInst $buffer] setDoNotTouch 1
+        puts "Ports: [$bterm getName] now drives $buffer at ([format %.2f $x], [format %.2f $y]) um"
+        incr index
+    }
     if {$limits} {
         repair_design -case_ports
     }
@@ -62,6 +96,8 @@ if {$setup_slack < 0.0 || $hold_slack < $eco_hold_margin || $limits || $enable_l
 } else {
     puts "Timing: every end meets setup, hold with its margin and every limit, so the ECO changes nothing"
 }
+
+check_port_buffers
 
 # Save the final design
 # The DEF is written ahead of extraction, which drops the router's patches.

@@ -1,1 +1,1 @@
-b6d7cafbb281f743ea233e0be8a7d6f12b62a0d5aea6fd30e1cafd3249015d54  build/flow/final.def
+eede7bd0a01ea83b72fa1921f66f0ab49fa17efce522e8ebd4abac09082117bb  build/flow/final.def
