@@ -134,12 +134,12 @@ databases:
      - 48,072 (47,926 before)
      - +32.9 / +5.7
      - +3,417.5
-     - ``b6d7cafb``
+     - ``b6d7cafb``, then ``eede7bd0``
    * - ``gien_prs_s6``
      - 59,029 (58,777)
-     - +38.2 / +7.7
+     - +25.7 / +7.7
      - +3,610.2
-     - ``a0a44c9f``
+     - ``a0a44c9f``, then ``5a1ef3b3``
    * - ``gien_prs_s6_fast``
      - 59,745 (59,786)
      - +37.8 / +5.7
@@ -149,7 +149,7 @@ databases:
      - 405 cells added, 380 nets changed
      - +31.1 / +5.7, new paths +175.1 / +30.0
      - +3,418.6
-     - ``16e600a9``
+     - ``16e600a9``, then ``b545f43f``
    * - ``gien_prs_s6_fast_eco1``
      - 71 spares, 178 nets touched
      - +37.5 / +5.7, new paths +125.4 / +41.3
@@ -181,3 +181,27 @@ The first ``--record`` runs of ``gien_prs`` and ``gien_prs_s6`` failed crossings
 ``core_rst_n`` and ``ring_rst_n`` at their reset synchronizers in shift mode, which
 no entry listed. In shift, as in capture, ``scan_mode`` is 1 on the tester, so
 shift joined the capture entry (``7470a3a``), and both runs were started again.
+
+Both runs were started again and then failed electrical's port buffers::
+
+    FAIL  electrical   24 of 25 items passed, 2559 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+
+and ``in_valid`` on the six-stage part. At placement each of these ports drove a
+repair buffer, so the tree stage's ``buffer_ports`` gave it none, and the tree
+stage's repair later took that buffer out. The routed-database ECO stage now
+finds every signal port whose net reaches logic without a buffer or inverter of
+its own, inserts a BUFx3 beside an input's pin ahead of its loads, keeps it from
+later repair, routes the net, and stops if a port is still bare (``700b1ec``). On
+the earlier final databases its check named exactly the two ports that sign-off
+failed, and passed the grade and its ECO. The stage buffered ``core_rst_n`` and
+``in_valid`` with 0 router violations and 0 antennas, and the grade's DEF came out
+unchanged (``12894bec``), since its ports all had buffers. The table's second
+hashes are the final DEFs after this stage, and the functional ECO was run again
+on the new five-stage start.
+
+Both runs were stopped once the failure showed, and the ``--record`` runs started
+again on the mended layouts, the five-stage part and its ECO in one lane and the
+grade and its ECO in the other. The six-stage part's run could not fit in this
+session's time.
+
