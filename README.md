@@ -103,8 +103,9 @@ ring, table access and clock rules. These items stay open, and the release notes
 list the other limits of the hand-off views and the STIL file:
 
 * The repaired layouts of all five levels need `--record` runs with SIGNOFF PASS
-  and their own scripts, then a release run from a clean clone. Release 1.4 did
-  not run.
+  and their own scripts, then a release run from a clean clone. The first runs
+  failed crossings and then port buffers, both mended (run 022); `gien_prs_s6` has
+  no record run on its current layout yet. Release 1.4 did not run.
 * The hand-off views, the STIL files and the integration notes' layout figures
   are those of the layouts before the repairs until `make views` runs on each new
   layout.
