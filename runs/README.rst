@@ -216,3 +216,12 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - 0
      - no limit or antenna violation
      - 48,072, 59,029 and 59,745 cells synthesized; 405 ECO cells; 71 spares
+   * - :doc:`023-record-runs`
+     - ``4648eb6``, from an empty build folder
+     - record runs of ``gien_prs`` and ``gien_prs_eco1``: SIGNOFF PASS; the six-stage levels not run
+     - +39.0 and +39.1
+     - 0
+     - +4.5 and +5.1
+     - 0
+     - drc 3 of 3 items pass
+     - 9,019 and 9,055.3 (sign-off figures)

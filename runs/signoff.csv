@@ -4,39 +4,39 @@ gien_prs,bench_latency_cycles,13
 gien_prs,bench_packets_per_cycle,1
 gien_prs,bench_sustained_from_ns,2977.8
 gien_prs,bench_sustained_to_ns,5479.8
-gien_prs,cell_area_um2,8841.94
+gien_prs,cell_area_um2,9019
 gien_prs,core_area_um2,39272.3
 gien_prs,die_area_um2,40186.1
 gien_prs,die_aspect,2
-gien_prs,excepted_endpoints,10780
-gien_prs,exceptions,24
-gien_prs,hold_slack_ns,0.008835
-gien_prs,max_delays_ns,34.8333
+gien_prs,excepted_endpoints,10848
+gien_prs,exceptions,27
+gien_prs,hold_slack_ns,0.004527
+gien_prs,max_delays_ns,35.2333
 gien_prs,period_ns,0.8333
-gien_prs,power_mw,80.7437
-gien_prs,setup_slack_ns,0.009117
-gien_prs,synth_cells,47926
-gien_prs,timed_endpoints,100842
-gien_prs,wire_length_um,660088
+gien_prs,power_mw,80.6826
+gien_prs,setup_slack_ns,0.039019
+gien_prs,synth_cells,48062
+gien_prs,timed_endpoints,112887
+gien_prs,wire_length_um,655052
 gien_prs_eco1,bench_calendar_slots_per_idle,125.7
 gien_prs_eco1,bench_latency_cycles,13
 gien_prs_eco1,bench_packets_per_cycle,1
 gien_prs_eco1,bench_sustained_from_ns,2977.8
 gien_prs_eco1,bench_sustained_to_ns,5479.8
-gien_prs_eco1,cell_area_um2,8878.55
+gien_prs_eco1,cell_area_um2,9055.3
 gien_prs_eco1,core_area_um2,39272.3
 gien_prs_eco1,die_area_um2,40186.1
 gien_prs_eco1,die_aspect,2
-gien_prs_eco1,excepted_endpoints,10780
-gien_prs_eco1,exceptions,24
-gien_prs_eco1,hold_slack_ns,0.008835
-gien_prs_eco1,max_delays_ns,34.8333
+gien_prs_eco1,excepted_endpoints,10848
+gien_prs_eco1,exceptions,27
+gien_prs_eco1,hold_slack_ns,0.005102
+gien_prs_eco1,max_delays_ns,35.2333
 gien_prs_eco1,period_ns,0.8333
-gien_prs_eco1,power_mw,80.7384
-gien_prs_eco1,setup_slack_ns,0.008295
-gien_prs_eco1,synth_cells,48092
-gien_prs_eco1,timed_endpoints,100842
-gien_prs_eco1,wire_length_um,663164
+gien_prs_eco1,power_mw,80.6781
+gien_prs_eco1,setup_slack_ns,0.039066
+gien_prs_eco1,synth_cells,47964
+gien_prs_eco1,timed_endpoints,112887
+gien_prs_eco1,wire_length_um,657760
 gien_prs_s6,bench_calendar_slots_per_idle,125.9
 gien_prs_s6,bench_latency_cycles,15
 gien_prs_s6,bench_packets_per_cycle,1
