@@ -102,10 +102,12 @@ bounds and the scan ports' timing in shift (run 022), and the documents' reset,
 ring, table access and clock rules. These items stay open, and the release notes
 list the other limits of the hand-off views and the STIL file:
 
-* The repaired layouts of all five levels need `--record` runs with SIGNOFF PASS
-  and their own scripts, then a release run from a clean clone. The first runs
-  failed crossings and then port buffers, both mended (run 022); `gien_prs_s6` has
-  no record run on its current layout yet. Release 1.4 did not run.
+* The repaired layouts rebuilt byte for byte on a new machine (run 023), and
+  `gien_prs` and `gien_prs_eco1` passed their `--record` runs (SIGNOFF PASS, own
+  scripts passed, run 023, commit `4648eb6`). `gien_prs_s6`, `gien_prs_s6_fast`
+  and `gien_prs_s6_fast_eco1` have no record run on their current layouts, and
+  their rows in `runs/signoff.csv` are the pre-repair figures, so their record
+  check fails until they run with `--record`. Release 1.4 did not run.
 * The hand-off views, the STIL files and the integration notes' layout figures
   are those of the layouts before the repairs until `make views` runs on each new
   layout.
