@@ -225,3 +225,12 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - 0
      - drc 3 of 3 items pass
      - 9,019 and 9,055.3 (sign-off figures)
+   * - :doc:`024-six-stage-record-runs`
+     - ``bb0041c``, from an empty build folder
+     - record runs of ``gien_prs_s6``, ``gien_prs_s6_fast`` and ``gien_prs_s6_fast_eco1``: SIGNOFF PASS; views of all five levels
+     - +31.7, +47.2 and +46.9
+     - 0
+     - +7.6, +5.2 and +5.2
+     - 0
+     - drc 3 of 3 items pass
+     - 10,774.7, 10,697.1 and 10,697.1 (sign-off figures); 183 nets rerouted by the metal-only ECO

@@ -42,55 +42,55 @@ gien_prs_s6,bench_latency_cycles,15
 gien_prs_s6,bench_packets_per_cycle,1
 gien_prs_s6,bench_sustained_from_ns,3889.4
 gien_prs_s6,bench_sustained_to_ns,6391.4
-gien_prs_s6,cell_area_um2,10665.1
+gien_prs_s6,cell_area_um2,10774.7
 gien_prs_s6,core_area_um2,47536.2
 gien_prs_s6,die_area_um2,48541
 gien_prs_s6,die_aspect,2
-gien_prs_s6,excepted_endpoints,12804
-gien_prs_s6,exceptions,24
-gien_prs_s6,hold_slack_ns,0.008774
-gien_prs_s6,max_delays_ns,34.8333
+gien_prs_s6,excepted_endpoints,12812
+gien_prs_s6,exceptions,27
+gien_prs_s6,hold_slack_ns,0.007601
+gien_prs_s6,max_delays_ns,35.2333
 gien_prs_s6,period_ns,0.8333
-gien_prs_s6,power_mw,94.8819
-gien_prs_s6,setup_slack_ns,0.03009
-gien_prs_s6,synth_cells,58777
-gien_prs_s6,timed_endpoints,123200
-gien_prs_s6,wire_length_um,698235
+gien_prs_s6,power_mw,95.1274
+gien_prs_s6,setup_slack_ns,0.031709
+gien_prs_s6,synth_cells,59017
+gien_prs_s6,timed_endpoints,137880
+gien_prs_s6,wire_length_um,707362
 gien_prs_s6_fast,bench_calendar_slots_per_idle,125.9
 gien_prs_s6_fast,bench_latency_cycles,15
 gien_prs_s6_fast,bench_packets_per_cycle,1
 gien_prs_s6_fast,bench_sustained_from_ns,3871.3
 gien_prs_s6_fast,bench_sustained_to_ns,6181.3
-gien_prs_s6_fast,cell_area_um2,10578.8
+gien_prs_s6_fast,cell_area_um2,10697.1
 gien_prs_s6_fast,core_area_um2,47536.2
 gien_prs_s6_fast,die_area_um2,48541
 gien_prs_s6_fast,die_aspect,2
-gien_prs_s6_fast,excepted_endpoints,12750
-gien_prs_s6_fast,exceptions,24
-gien_prs_s6_fast,hold_slack_ns,0.00841
-gien_prs_s6_fast,max_delays_ns,34.7692
+gien_prs_s6_fast,excepted_endpoints,12770
+gien_prs_s6_fast,exceptions,27
+gien_prs_s6_fast,hold_slack_ns,0.005188
+gien_prs_s6_fast,max_delays_ns,35.1692
 gien_prs_s6_fast,period_ns,0.7692
-gien_prs_s6_fast,power_mw,101.954
-gien_prs_s6_fast,setup_slack_ns,0.024158
-gien_prs_s6_fast,synth_cells,59786
-gien_prs_s6_fast,timed_endpoints,123164
-gien_prs_s6_fast,wire_length_um,714139
+gien_prs_s6_fast,power_mw,102.63
+gien_prs_s6_fast,setup_slack_ns,0.04721
+gien_prs_s6_fast,synth_cells,59733
+gien_prs_s6_fast,timed_endpoints,137852
+gien_prs_s6_fast,wire_length_um,708402
 gien_prs_s6_fast_eco1,bench_calendar_slots_per_idle,125.9
 gien_prs_s6_fast_eco1,bench_latency_cycles,15
 gien_prs_s6_fast_eco1,bench_packets_per_cycle,1
 gien_prs_s6_fast_eco1,bench_sustained_from_ns,3871.3
 gien_prs_s6_fast_eco1,bench_sustained_to_ns,6181.3
-gien_prs_s6_fast_eco1,cell_area_um2,10578.8
+gien_prs_s6_fast_eco1,cell_area_um2,10697.1
 gien_prs_s6_fast_eco1,core_area_um2,47536.2
 gien_prs_s6_fast_eco1,die_area_um2,48541
 gien_prs_s6_fast_eco1,die_aspect,2
-gien_prs_s6_fast_eco1,excepted_endpoints,12750
-gien_prs_s6_fast_eco1,exceptions,24
-gien_prs_s6_fast_eco1,hold_slack_ns,0.008303
-gien_prs_s6_fast_eco1,max_delays_ns,34.7692
+gien_prs_s6_fast_eco1,excepted_endpoints,12770
+gien_prs_s6_fast_eco1,exceptions,27
+gien_prs_s6_fast_eco1,hold_slack_ns,0.005189
+gien_prs_s6_fast_eco1,max_delays_ns,35.1692
 gien_prs_s6_fast_eco1,period_ns,0.7692
-gien_prs_s6_fast_eco1,power_mw,101.961
-gien_prs_s6_fast_eco1,setup_slack_ns,0.024121
-gien_prs_s6_fast_eco1,synth_cells,59774
-gien_prs_s6_fast_eco1,timed_endpoints,123164
-gien_prs_s6_fast_eco1,wire_length_um,716004
+gien_prs_s6_fast_eco1,power_mw,102.641
+gien_prs_s6_fast_eco1,setup_slack_ns,0.046914
+gien_prs_s6_fast_eco1,synth_cells,59945
+gien_prs_s6_fast_eco1,timed_endpoints,137852
+gien_prs_s6_fast_eco1,wire_length_um,710272
