@@ -9,10 +9,32 @@ the configuration ring before traffic starts. The behaviour at the ports is
 specified in :doc:`interface`, and the block's function in
 :doc:`specification`.
 
-Unless a figure names another run, it was measured on the final layout built by
-``make layout`` from commit ``033381a``, and every view was made from that layout
-by ``make views``. This is the layout of the recorded sign-off run (run 007 in
-the run records).
+Unless a figure names another source, it was measured on the final layouts
+rebuilt at commit ``bb0041c``, which are identical byte for byte to those of run
+record 022, and on the views that ``make views`` wrote from them (run record 024).
+The routed DEFs of the five levels begin with these SHA-256 sums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Routed DEF (SHA-256)
+     - Views
+   * - ``gien_prs``
+     - ``eede7bd0``
+     - ``build/views/``
+   * - ``gien_prs_eco1``
+     - ``b545f43f``
+     - ``build/eco1/views/``
+   * - ``gien_prs_s6``
+     - ``5a1ef3b3``
+     - ``build/s6/views/``
+   * - ``gien_prs_s6_fast``
+     - ``12894bec``
+     - ``build/s6_fast/views/``
+   * - ``gien_prs_s6_fast_eco1``
+     - ``4b529647``
+     - ``build/s6_fast_eco1/views/``
 
 Hand-off views
 --------------
@@ -37,7 +59,7 @@ pins (``make lef_pins``).
      - The SRAM layouts: the ten macros are empty cells, since the kit has
        abstracts of them only, and you must merge the real memories. There is
        no metal density fill.
-     - No corner. Final layout of ``033381a``.
+     - No corner. Final layout.
    * - Abstract
      - ``gien_prs.lef``
      - The outline, 1,017 signal pins on M4 to M7 at the edges, the supply pins
@@ -49,7 +71,7 @@ pins (``make lef_pins``).
        the M8 and M9 mesh is obstruction, not pin, so that the chip connects
        only where the power grid analysis feeds the grid and routes nothing
        over the mesh.
-     - No corner. Final layout of ``033381a``.
+     - No corner. Final layout.
    * - Timing models
      - ``gien_prs_SS.lib``, ``gien_prs_FF.lib``
      - The functional mode, timed on the extracted parasitics with the clock
@@ -67,15 +89,14 @@ pins (``make lef_pins``).
      - The routed netlist with the scan flops, the 52 lockup latches, the
        memory BIST, the TAP, the clock trees, the tap cells and every buffer.
      - Filler cells and supply connections.
-     - No corner. Final layout of ``033381a``.
+     - No corner. Final layout.
    * - Parasitics
      - ``gien_prs.spef``
-     - Resistance, ground capacitance and coupling capacitance of 57,251
+     - Resistance, ground capacitance and coupling capacitance of 60,082
        signal and clock nets, extracted from the routed wires.
      - The supply nets and the inside of the macros. The kit's extraction rules
        hold one process corner only.
-     - One file serves SS and FF. Extracted from the final layout of
-       ``033381a``.
+     - One file serves SS and FF. Extracted from the final layout.
    * - Constraints
      - ``func_SS.sdc``, ``func_FF.sdc``, and the same two for ``shift``,
        ``capture`` and ``mbist``
@@ -87,13 +108,13 @@ pins (``make lef_pins``).
      - The chip's clock latency. No file sources a script or calls a
        procedure, so any SDC reader takes them.
      - SS and FF, one file each. Written from ``constraints/`` on the final
-       layout of ``033381a`` with its extracted parasitics.
+       layout with its extracted parasitics.
    * - Scan chains
      - ``scan_chains.def``, ``scan_chains.rpt``
      - The 16 chains in DEF SCANCHAINS form, with each chain's length,
        inversions and lockup latches, and the chain report.
      - The test patterns.
-     - No corner. Chain report on the final layout of ``033381a``.
+     - No corner. Chain report on the final layout.
    * - Test protocol
      - ``gien_prs.stil``
      - The 16 chains with their cells in order and inversions, the shift and
@@ -110,7 +131,7 @@ pins (``make lef_pins``).
        mode on the extracted parasitics.
      - The chip's tree, crosstalk, and the driver at the port, whose slew is
        that of the board's driving cell in the functional constraints.
-     - SS and FF, one session each. Final layout of ``033381a``.
+     - SS and FF, one session each. Final layout.
 
 Constraints
 -----------
@@ -141,8 +162,7 @@ the worst slack of some output ports by up to 33 ps at SS and 15 ps at FF.
 helper, one session per mode and corner, beside the signed-off constraints of
 that mode. It fails if a port's worst setup or hold slack differs by more than
 0.1 ps, or if a port has a budget in one file and not in the other, and writes
-``build/flow/handoff_sdc.rpt``. On the release layout every port agreed exactly
-(``make views`` on the final layout of ``033381a``):
+``build/flow/handoff_sdc.rpt``. On the final layout every port agrees exactly:
 
 .. list-table::
    :header-rows: 1
@@ -201,34 +221,34 @@ nothing else. Land each bump on the pins under its pad.
      - Pin shapes in the abstract
    * - (41.750, 45.875)
      - VDD
-     - 13 or 14 straps of 0.48 x 16 um
+     - 14 straps of 0.48 x 16 um
    * - (91.750, 45.875)
      - VSS
-     - 13 or 14 straps of 0.48 x 16 um
+     - 14 straps of 0.48 x 16 um
    * - (141.750, 45.875)
      - VDD
-     - 13 or 14 straps of 0.48 x 16 um
+     - 14 straps of 0.48 x 16 um
    * - (191.750, 45.875)
      - VSS
-     - 13 or 14 straps of 0.48 x 16 um
+     - 13 straps of 0.48 x 16 um
    * - (241.750, 45.875)
      - VDD
-     - 13 or 14 straps of 0.48 x 16 um
+     - 14 straps of 0.48 x 16 um
    * - (41.750, 95.875)
      - VSS
-     - 13 or 14 straps of 0.48 x 16 um
+     - 13 straps of 0.48 x 16 um
    * - (91.750, 95.875)
      - VDD
-     - 13 or 14 straps of 0.48 x 16 um
+     - 14 straps of 0.48 x 16 um
    * - (141.750, 95.875)
      - VSS
-     - 13 or 14 straps of 0.48 x 16 um
+     - 14 straps of 0.48 x 16 um
    * - (191.750, 95.875)
      - VDD
-     - 13 or 14 straps of 0.48 x 16 um
+     - 14 straps of 0.48 x 16 um
    * - (241.750, 95.875)
      - VSS
-     - 13 or 14 straps of 0.48 x 16 um
+     - 14 straps of 0.48 x 16 um
 
 M8 and M9 form a mesh of 0.48 um straps at 1.12 um per VDD and VSS pair. The
 abstract takes its pins from the M9 straps of a net that lie wholly under that
@@ -239,28 +259,23 @@ The block's share of the static IR drop is counted from the bumps to the cells'
 rails. It is 3% per rail at 1.25 times the workload's power, which is 2.4% at
 the workload's own power, or 15 mV of the 0.63 V supply at SS. The drop in the
 package, the bumps and the chip's redistribution layer is yours. At the
-workload's 81 mW at SS the block draws about 129 mA, about 26 mA per bump if the
-five of each net share it evenly. The share of each bump was not measured. The
+workload's 80.68 mW at SS the block draws about 128 mA, about 26 mA per bump if
+the five of each net share it evenly. The share of each bump was not measured. The
 power and the drop rest on the macros' typical-only Liberty and the
-specification's macro power, so they are estimates.
+specification's macro power, so they are estimates. The recorded sign-off run of
+the five-stage part measured them on the mesh above (run record 023):
 
 .. list-table::
    :header-rows: 1
 
-   * - Grid
+   * - Level
+     - Power on the workload at SS
      - Drop on VDD
      - Drop on VSS
-     - Run
-   * - 1.6 um M8 and M9 straps, one pair per bump column and row (the earlier
-       grid)
-     - 7.73% (48.7 mV), over the limit
-     - 9.83% (61.9 mV), over the limit
-     - second whole sign-off run, layout of ``dd60324``
-   * - 0.48 um M8 and M9 straps at 1.12 um per pair, fed under every pad (as in
-       the layout of this page)
-     - 1.55% (9.7 mV)
-     - 1.56% (9.8 mV)
-     - IR check of the recorded sign-off run 007, layout of ``033381a``
+   * - ``gien_prs``
+     - 80.68 mW
+     - 1.48%
+     - 1.57%
 
 Clocks
 ------
@@ -292,56 +307,56 @@ apart. The lockup latches serve the scan chains only.
      - FF minimum to maximum (ps)
      - FF skew (ps)
    * - ``core_clk``
-     - 10,443 flops
-     - 278.7
-     - 267.7 to 292.0
-     - 24.3
-     - 159.8
-     - 148.6 to 169.5
-     - 20.9
+     - 10,459 flops
+     - 296.8
+     - 284.7 to 304.6
+     - 19.9
+     - 170.3
+     - 161.9 to 178.6
+     - 16.7
    * - ``core_clk``
      - 10 macros
-     - 217.8
-     - 209.6 to 225.1
-     - 15.5
-     - 122.0
-     - 114.2 to 129.0
-     - 14.8
+     - 229.5
+     - 223.8 to 235.0
+     - 11.2
+     - 127.4
+     - 123.7 to 133.6
+     - 9.9
    * - ``core_clk``
-     - 25 lockup latches
-     - 272.2
-     - 263.9 to 284.4
-     - 20.5
-     - 155.3
-     - 148.6 to 162.5
-     - 13.9
+     - 24 lockup latches
+     - 292.3
+     - 285.8 to 297.8
+     - 12.1
+     - 166.7
+     - 161.0 to 170.3
+     - 9.3
    * - ``ring_clk``
      - 1,388 flops
-     - 235.6
-     - 230.0 to 241.4
-     - 11.4
-     - 142.9
-     - 138.2 to 150.5
-     - 12.3
+     - 236.9
+     - 230.4 to 241.2
+     - 10.8
+     - 139.6
+     - 135.5 to 144.0
+     - 8.6
    * - ``ring_clk``
-     - 27 lockup latches
-     - 229.9
-     - 225.4 to 235.1
-     - 9.7
-     - 139.3
-     - 135.4 to 144.5
-     - 9.0
+     - 28 lockup latches
+     - 231.6
+     - 225.2 to 237.2
+     - 12.0
+     - 136.6
+     - 133.7 to 139.8
+     - 6.1
    * - ``tap_tck``
-     - 50 flops
-     - 74.0
-     - 72.0 to 74.5
-     - 2.6
-     - 41.7
-     - 40.1 to 42.3
-     - 2.2
+     - 62 flops
+     - 115.8
+     - 114.9 to 116.1
+     - 1.2
+     - 63.3
+     - 62.0 to 63.7
+     - 1.6
 
-Over all its sinks, macros included, ``core_clk`` has a skew of 82.3 ps at SS
-and 55.3 ps at FF. ``make views`` measures these figures at each corner and fails
+Over all its sinks, macros included, ``core_clk`` has a skew of 80.8 ps at SS
+and 54.9 ps at FF. ``make views`` measures these figures at each corner and fails
 on a clock that is missing, reaches no clock pin, or has an arrival that it
 cannot read. The port budgets in the constraints count from the mean clock
 arrival at the block's registers, so balance your tree to the mean figures.
@@ -435,27 +450,28 @@ From release 1.2 on, the five-stage part is the ECO level ``gien_prs_eco1``: the
 same block with the empty-slice rule of :doc:`interface`. Take its views from
 ``make views LEVEL=gien_prs_eco1``, which writes them into ``build/eco1/views/``
 from the ECO's final layout. The outline, pins, pin order, supply pins, scan
-chains, STIL file, IDCODE and clock trees are release 1.1's, so a floorplan and
-test program built for release 1.1 stand. What changes:
+chains, STIL file, IDCODE and clock trees are those of ``gien_prs``, so a
+floorplan and test program built for the five-stage part stand. What changes:
 
 * The match-action stage sees an all-zero slice, tag included, from a stage whose
   error bit is set, and can drop the tag check that release 1.1 needed on such a
   packet. The six-stage part still sends the earlier slice.
 * The abstract's obstructions, the timing models, the parasitics and the plain
   constraints' reference pins follow the ECO layout. The worst output-port
-  slacks moved by at most 1.6 ps (setup at SS, +108.3 to +109.9 ps), and the
-  mean clock arrival of ``core_clk`` at SS by 0.1 ps (record 014 in the run
-  records).
-* The 408 new cells add no measurable power (80.74 mW on the workload at SS, as
-  before) and leave the drop at 1.55% on VDD and 1.56% on VSS.
+  slacks moved by at most 0.2 ps (setup at SS, +116.7 ps on ``gien_prs`` and
+  +116.5 ps here, by the flow's timer on the final databases), and the mean
+  clock arrival of ``core_clk`` at the flops at SS by 0.1 ps (296.8 ps and
+  296.9 ps).
+* The 405 new cells add no measurable power (80.68 mW on the workload at SS in
+  run record 023, as for ``gien_prs``) and leave the drop at 1.48% on VDD and
+  1.56% on VSS (run record 024).
 
 Six-stage part
 --------------
 
 The six-stage part ``gien_prs_s6`` is built from the same RTL with
 ``PRS_STAGES=6``. Everything above holds for it, with the differences below. Its
-views come from ``make views LEVEL=gien_prs_s6`` into ``build/s6/views/``, from the
-final layout of its recorded sign-off run (see the run records).
+views come from ``make views LEVEL=gien_prs_s6`` into ``build/s6/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -504,9 +520,9 @@ Each pad covers 13 or 14 M9 straps of its net, 249 pin shapes in all, which
 ``make lef_pins LEVEL=gien_prs_s6`` checks as for the five-stage part.
 
 The clock insertion delay of the six-stage part's final layout (``make views
-LEVEL=gien_prs_s6``, ``build/s6/views/clock_insertion.rpt``) runs about 45 ps
-longer on ``core_clk`` and 85 ps longer on ``ring_clk`` than the five-stage
-part's, since its trees are wider:
+LEVEL=gien_prs_s6``, ``build/s6/views/clock_insertion.rpt``) runs about 43 ps
+longer on ``core_clk`` and on ``ring_clk`` than the five-stage part's at SS, since
+its trees are wider:
 
 .. list-table::
    :header-rows: 1
@@ -521,57 +537,58 @@ part's, since its trees are wider:
      - FF minimum to maximum (ps)
      - FF skew (ps)
    * - ``core_clk``
-     - 12,830 flops
-     - 323.6
-     - 313.5 to 334.3
-     - 20.9
-     - 174.3
-     - 163.9 to 182.6
-     - 18.8
+     - 12,848 flops
+     - 339.8
+     - 327.8 to 349.1
+     - 21.2
+     - 187.8
+     - 177.9 to 198.3
+     - 20.5
    * - ``core_clk``
      - 12 macros
-     - 262.0
-     - 257.8 to 266.8
-     - 9.0
-     - 141.9
-     - 137.2 to 150.8
-     - 13.6
+     - 277.4
+     - 271.4 to 281.2
+     - 9.8
+     - 155.4
+     - 147.1 to 159.9
+     - 12.8
    * - ``core_clk``
-     - 28 lockup latches
-     - 314.8
-     - 304.8 to 323.3
-     - 18.5
-     - 170.7
-     - 163.7 to 177.4
-     - 13.7
+     - 23 lockup latches
+     - 328.0
+     - 320.4 to 334.9
+     - 14.5
+     - 181.8
+     - 175.2 to 187.2
+     - 12.0
    * - ``ring_clk``
      - 1,650 flops
-     - 321.6
-     - 317.5 to 325.3
-     - 7.8
-     - 180.2
-     - 175.0 to 183.6
-     - 8.6
+     - 280.3
+     - 274.1 to 289.8
+     - 15.6
+     - 156.3
+     - 151.1 to 161.7
+     - 10.6
    * - ``ring_clk``
-     - 31 lockup latches
-     - 314.3
-     - 311.3 to 317.1
-     - 5.8
-     - 175.8
-     - 171.2 to 179.1
-     - 7.9
+     - 25 lockup latches
+     - 274.2
+     - 268.0 to 278.4
+     - 10.4
+     - 153.0
+     - 148.1 to 155.1
+     - 7.0
    * - ``tap_tck``
-     - 50 flops
-     - 128.9
-     - 120.2 to 130.3
-     - 10.1
-     - 67.0
-     - 62.1 to 67.9
-     - 5.8
+     - 64 flops
+     - 150.6
+     - 149.0 to 151.2
+     - 2.2
+     - 79.9
+     - 79.2 to 80.5
+     - 1.3
 
-Over all its sinks ``core_clk`` has a skew of 76.5 ps at SS and 45.4 ps at FF.
-Memory BIST runs March C- on all twelve macros through the TAP in the same 2.2 us,
-and MBIST_STATUS has twelve fail bits (see :doc:`interface`).
+Over all its sinks ``core_clk`` has a skew of 77.6 ps at SS and 51.3 ps at FF.
+Memory BIST runs March C- on all twelve macros through the TAP in 2,572 core
+cycles, 2.14 us at 833.3 ps, and MBIST_STATUS has twelve fail bits (see
+:doc:`interface`).
 
 1.3 GHz grade of the six-stage part
 -----------------------------------
@@ -580,10 +597,9 @@ The grade ``gien_prs_s6_fast`` is the six-stage part with ``core_clk`` at 769.2 
 (1.3 GHz). It is built from the same RTL with ``PRS_STAGES=6`` and the same tables,
 and it has its own placement, clock trees and routing. Everything in `Six-stage
 part`_ holds for it, with the differences below. Its views come from ``make views
-LEVEL=gien_prs_s6_fast`` into ``build/s6_fast/views/``. Unless a figure names another
-source, it was measured by that command on the grade's final layout, whose database
-the first line of every plain constraints file names (SHA-256 beginning
-``686ad58134aa``).
+LEVEL=gien_prs_s6_fast`` into ``build/s6_fast/views/``. The first line of every
+plain constraints file names the grade's final database (SHA-256 beginning
+``66aa930efd37``).
 
 .. list-table::
    :header-rows: 1
@@ -606,14 +622,14 @@ the first line of every plain constraints file names (SHA-256 beginning
        the TAP
      - the same, in absolute time
    * - SLVT share of the placed cells
-     - 0.0% of 67,606
-     - 4.3%, 2,900 of 67,095, the spare cells left out
+     - 0.0% of 68,863
+     - 5.6%, 3,801 of 68,236, the spare cells left out
    * - Spare cells
      - none
      - 700, in 70 clusters of ten (see `Spare cells`_)
    * - Lockup latches
-     - 59
-     - 50
+     - 48
+     - 41
    * - Memory BIST run
      - 2,572 core cycles, 2.14 us
      - 2,572 core cycles, 1.98 us
@@ -653,8 +669,9 @@ Clock trees
 ~~~~~~~~~~~
 
 The grade's clock trees are shorter than the six-stage part's. At SS the mean
-insertion delay is 34.2 ps lower on ``core_clk`` and 78.8 ps lower on ``ring_clk``
-(``build/s6_fast/views/clock_insertion.rpt`` against ``build/s6/views/clock_insertion.rpt``):
+insertion delay at the flops is 48.5 ps lower on ``core_clk`` and 55.4 ps lower on
+``ring_clk`` (``build/s6_fast/views/clock_insertion.rpt`` against
+``build/s6/views/clock_insertion.rpt``):
 
 .. list-table::
    :header-rows: 1
@@ -669,96 +686,94 @@ insertion delay is 34.2 ps lower on ``core_clk`` and 78.8 ps lower on ``ring_clk
      - FF minimum to maximum (ps)
      - FF skew (ps)
    * - ``core_clk``
-     - 12,830 flops
-     - 289.4
-     - 279.5 to 295.1
-     - 15.7
-     - 165.7
-     - 158.0 to 172.6
-     - 14.6
+     - 12,848 flops
+     - 291.3
+     - 284.0 to 296.1
+     - 12.1
+     - 168.3
+     - 163.1 to 175.2
+     - 12.2
    * - ``core_clk``
      - 12 macros
-     - 227.9
-     - 218.6 to 246.4
-     - 27.8
-     - 127.1
-     - 122.7 to 138.1
-     - 15.3
+     - 228.4
+     - 221.6 to 234.5
+     - 12.9
+     - 127.5
+     - 123.3 to 130.5
+     - 7.2
    * - ``core_clk``
-     - 26 lockup latches
-     - 280.3
-     - 274.0 to 292.9
-     - 18.9
-     - 160.7
-     - 156.9 to 165.6
-     - 8.7
+     - 22 lockup latches
+     - 282.5
+     - 274.3 to 289.3
+     - 15.0
+     - 163.2
+     - 159.2 to 166.4
+     - 7.2
    * - ``ring_clk``
      - 1,650 flops
-     - 242.8
-     - 237.6 to 247.8
-     - 10.2
-     - 143.9
-     - 139.4 to 148.7
-     - 9.3
+     - 224.9
+     - 220.2 to 231.7
+     - 11.4
+     - 134.9
+     - 131.9 to 139.2
+     - 7.3
    * - ``ring_clk``
-     - 24 lockup latches
-     - 237.9
-     - 234.0 to 242.3
-     - 8.3
-     - 140.5
-     - 137.1 to 143.5
-     - 6.3
+     - 19 lockup latches
+     - 217.4
+     - 212.7 to 221.0
+     - 8.4
+     - 130.8
+     - 127.6 to 134.2
+     - 6.6
    * - ``tap_tck``
-     - 50 flops
-     - 76.6
-     - 74.9 to 77.1
-     - 2.2
-     - 44.5
-     - 43.3 to 44.9
-     - 1.6
+     - 64 flops
+     - 95.4
+     - 92.5 to 96.0
+     - 3.6
+     - 54.5
+     - 52.4 to 55.2
+     - 2.8
 
-Over all its sinks ``core_clk`` has a skew of 76.5 ps at SS and 49.9 ps at FF. The
-macros' clock pins are fed 61.5 ps ahead of the flops at SS, as in the six-stage
-part. Balance your tree to the grade that you place, since the mean arrival of
-``core_clk`` at the flops differs between the two by 34.2 ps at SS and 8.6 ps at FF.
+Over all its sinks ``core_clk`` has a skew of 74.6 ps at SS and 51.9 ps at FF. The
+macros' clock pins are fed 62.9 ps ahead of the flops at SS, about as in the
+six-stage part (62.4 ps). Balance your tree to the grade that you place, since the
+mean arrival of ``core_clk`` at the flops differs between the two by 48.5 ps at SS
+and 19.5 ps at FF.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The grade's power and drop have not been measured yet. The figures below are the
-expected ones of the "Power and IR drop of the grade" section of
-:doc:`specification`, which scales the six-stage part's to 769.2 ps, and the
-measured ones are to be taken from the grade's sign-off record. The six-stage
-part's figures are those of its recorded sign-off run. All are at SS on the
-workload, and each current is the power over the 0.63 V supply.
+The power and drop below were measured by the recorded sign-off runs of the two
+parts' current layouts (run record 024). All are at SS on the workload, and each
+current is the power over the 0.63 V supply.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Six-stage part, recorded sign-off run
-     - 1.3 GHz grade, expected
+     - Six-stage part
+     - 1.3 GHz grade
    * - Power
-     - 94.9 mW
-     - 102.8 mW
-   * - Leakage
-     - 1.7 mW
-     - 1.9 mW
+     - 95.13 mW
+     - 102.63 mW
    * - Supply current
      - about 151 mA, about 17 mA a bump
      - about 163 mA, about 18 mA a bump
    * - Static drop on VDD
-     - 1.33% (8.4 mV)
-     - about 1.44% (9.1 mV)
+     - 1.26% (7.96 mV)
+     - 1.49% (9.39 mV)
+   * - Static drop on VSS
+     - 1.18% (7.45 mV)
+     - 1.33% (8.39 mV)
 
 The limit of the drop stays at 2.4% (15.1 mV) at the workload's power. The bump
 currents assume that the nine bumps of a net share the current evenly. The
-expected leakage allows for up to 7,000 SLVT cells at about 33 nW more each at SS,
-and the layout has 2,900. The power rests on the macros' typical-only Liberty and
-the specification's macro power at 1.3 GHz, 5.42 mW for a 256 x 128 macro, whose
-Liberty is raised by 1.80 mW to match, and 3.25 mW for a 256 x 64 macro, so it is
-an estimate. Size the chip's supply for the grade, whose current is the higher
-one.
+"Power and IR drop of the grade" section of :doc:`specification` allows for up to
+7,000 SLVT cells, and the layout has 3,801. The power rests on the macros'
+typical-only Liberty and the specification's macro power at 1.3 GHz, 5.42 mW for
+a 256 x 128 macro, whose Liberty is raised by 1.80 mW to match, and 3.25 mW for a
+256 x 64 macro, so it is an estimate. Size the chip's supply for the grade, whose
+current is the higher one.
 
 Spare cells
 ~~~~~~~~~~~
@@ -821,9 +836,9 @@ Level gien_prs_s6_fast_eco1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Level ``gien_prs_s6_fast_eco1`` is a metal-only ECO on the grade, made from its
-spare cells with every base-layer cell frozen. Its recorded sign-off run passed
-(run record 021), and it is to be released as release 1.4. It differs from the
-grade in these points:
+spare cells with every base-layer cell frozen. It is to be released as release
+1.4, and its current layout passed its recorded sign-off run (run record 024). It
+differs from the grade in these points:
 
 .. list-table::
    :header-rows: 1
@@ -851,10 +866,10 @@ footprint is the grade's: the outline, the pins, the pin order and the bump map.
 The timing views are the grade's set, written again from the ECO's database by
 ``make views LEVEL=gien_prs_s6_fast_eco1``. Take every view of the level from that
 command and none from the grade, since its netlist, parasitics and STIL file
-differ. In the recorded run the level's worst setup slack was +24.1 ps at SS and
-its worst hold slack +8.3 ps at FF, against +24.2 ps and +8.4 ps for the grade,
-and the views' clock insertion of the ``core_clk`` flops at SS was 279.6 to
-295.4 ps, against the grade's 279.5 to 295.1 ps.
+differ. In the recorded sign-off runs (run record 024) the level's worst setup
+slack is +46.9 ps at SS and its worst hold slack +5.2 ps at FF, against +47.2 ps
+and +5.2 ps for the grade. The views' clock insertion of the ``core_clk`` flops at
+SS is 284.0 to 296.2 ps, against the grade's 284.0 to 296.1 ps.
 
 Test
 ----
@@ -862,5 +877,6 @@ Test
 Scan runs with ``scan_mode`` at 1. The 16 chains shift at 100 MHz with
 ``core_clk`` and ``ring_clk`` in phase, and every table write is blocked, so
 load known tables before scan. Memory BIST runs March C- on all ten macros
-through the TAP in about 2.2 us. The test procedure, the chains' timing and the
-STIL file are described in :doc:`test`.
+through the TAP in 2,571 core cycles, 2.14 us at 833.3 ps, and its status then
+needs up to 10 TCK cycles to reach the TAP. The test procedure, the chains' timing
+and the STIL file are described in :doc:`test`.
