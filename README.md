@@ -19,7 +19,7 @@ crosses to the TAP as one word) and two added constraint files (the ring
 handshake bounds, and the scan ports' budgets timed in shift), and every level
 was laid out again (run [022](runs/022-crossing-repairs.rst)).
 
-<img src="runs/images/gien_prs_s6_small.png" alt="Routed six-stage layout below the supply mesh" width="640">
+<img src="runs/images/024-gien_prs_s6_small.png" alt="Routed six-stage layout below the supply mesh (run 024)" width="640">
 
 ## Tools, building and testing
 
@@ -48,69 +48,60 @@ commit `709848b`, before the repairs.
 
 ## Targets and results
 
-The figures in this table are those of the layouts before the crossing repairs,
-and the first row names the run that recorded them. The repaired layouts' record
-runs are under way; until they land, no level is signed off on its current
-layout. Timing through
-the macros, power and IR drop rest on the SRAMs' typical-only Liberty, so they are
-estimates. `s6_fast_eco1` is `gien_prs_s6_fast_eco1`.
+Each level's figures are those of its `--record` sign-off run on its current
+layout, the first row names that run and its commit, and every own script passed
+in each. Timing through the macros, power and IR drop rest on the SRAMs'
+typical-only Liberty, so they are estimates. `s6_fast_eco1` is
+`gien_prs_s6_fast_eco1`.
 
 | Target | Bound | `gien_prs` | `gien_prs_eco1` | `gien_prs_s6` | `gien_prs_s6_fast` | `s6_fast_eco1` |
 | --- | --- | --- | --- | --- | --- | --- |
-| Recorded by | `--record` run | [011](runs/011-five-stage-rerecord.rst), `58345d4` | [014](runs/014-eco1-signoff.rst), `2299959` | [010](runs/010-s6-signoff.rst), `fac473e` | [018](runs/018-s6-fast-signoff.rst), `b78be32` | [021](runs/021-eco-signoff.rst), `5054cea` |
-| [Release run](runs/019-release-1.3.rst), `19adc4d` | SIGNOFF PASS | PASS | PASS | PASS | PASS | not yet |
-| Worst setup slack, SS | positive at 1.2 GHz, the grade 1.3 GHz | +9.1 ps | +8.3 ps | +30.1 ps | +24.2 ps | +24.1 ps |
-| Worst hold slack, FF | positive | +8.8 ps | +8.8 ps | +8.8 ps | +8.4 ps | +8.3 ps |
-| Power on the workload, SS | none | 80.74 mW | 80.74 mW | 94.9 mW | 102.0 mW | 102.0 mW |
-| Static IR drop, VDD and VSS | 2.4% | 1.55%, 1.56% | 1.55%, 1.56% | 1.33%, 1.21% | 1.49%, 1.44% | 1.49%, 1.44% |
+| Recorded by | `--record` run | [023](runs/023-record-runs.rst), `4648eb6` | [023](runs/023-record-runs.rst), `4648eb6` | [024](runs/024-six-stage-record-runs.rst), `bb0041c` | [024](runs/024-six-stage-record-runs.rst), `bb0041c` | [024](runs/024-six-stage-record-runs.rst), `bb0041c` |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
+| Worst setup slack, SS | positive at 1.2 GHz, the grade 1.3 GHz | +39.0 ps | +39.1 ps | +31.7 ps | +47.2 ps | +46.9 ps |
+| Worst hold slack, FF | positive | +4.5 ps | +5.1 ps | +7.6 ps | +5.2 ps | +5.2 ps |
+| Power on the workload, SS | none | 80.68 mW | 80.68 mW | 95.13 mW | 102.63 mW | 102.64 mW |
+| Static IR drop, VDD and VSS | 2.4% | 1.48%, 1.57% | 1.48%, 1.56% | 1.26%, 1.18% | 1.49%, 1.33% | 1.49%, 1.33% |
 | Throughput | 1 packet per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
 | Latency | at most 15 cycles | 13 cycles | 13 cycles | 15 cycles | 15 cycles | 15 cycles |
-| Cells synthesized | about 52,000, at most 104,000 | 47,926 | 48,092 | 58,777 | 59,786 | 59,774 |
-| Cells placed | none | 56,181 | 56,589 | 67,606 | 67,795 | 67,795 |
-| SLVT share | at most 32% | 0% | 0% | 0% | 4.3% | 4.3% |
+| Cells synthesized | about 52,000, at most 104,000 | 48,062 | 47,964 | 59,017 | 59,733 | 59,945 |
+| Cells placed | none | 58,327 | 58,732 | 68,863 | 68,936 | 68,936 |
+| SLVT share | at most 32% | 0% | 0% | 0% | 5.6% | 5.6% |
 | Spare cells | the grade's footprint | 0 | 0 | 0 | 700 | 629 left of 700 |
 | Die | 2:1 at 47% | 283.50 x 141.75 um | 283.50 x 141.75 um | 311.58 x 155.79 um | 311.58 x 155.79 um | 311.58 x 155.79 um |
-| Utilization, routed | none | 49.9% | 49.97% | 49.57% | 49.39% | 49.39% |
-| Scan cells per chain | 16 chains within 1 | 739 to 740 | 739 to 740 | 905 | 905 | 905 |
-| Longest scan hop | 25 um | 21.8 um | 21.8 um | 20.7 um | 22.6 um | 22.6 um |
+| Utilization, routed | none | 50.33% | 50.42% | 49.80% | 49.64% | 49.64% |
+| Scan cells per chain | 16 chains within 1 | 740 to 741 | 740 to 741 | 906 to 907 | 906 to 907 | 906 to 907 |
+| Longest scan hop | 25 um | 20.9 um | 20.9 um | 20.5 um | 20.5 um | 20.5 um |
 | Scan shift, BIST, STIL pattern | pass on the final netlist | PASS | PASS | PASS | PASS | PASS |
+| Status capture at a core reset | 0x0006 or 0x0000 | PASS | PASS | PASS | PASS | PASS |
 | DRC, LVS, routing | clean | PASS | PASS | PASS | PASS | PASS |
 | Equivalence | final netlist equal to the RTL | PASS | PASS | PASS | PASS | PASS |
 | Bench, RTL and gate level | every run | PASS | PASS | PASS | PASS | PASS |
-| Line and branch coverage | 90% | 100% | 100% | 100% | 100%, 99.5% | 100%, 99.5% |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| ECO cells added | 365 to 450; none for the metal-only ECO | | 408 | | | 0 |
-| ECO nets rerouted | at most 1,620; at most 350 | | 850 | | | 186 |
+| Line and branch coverage | 90% | passed, not read | passed, not read | 100%, 100% | 100%, 99.5% | 100%, 99.5% |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30; control passed | passed, not read | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| ECO cells added | 365 to 450; none for the metal-only ECO | | 405 | | | 0 |
+| ECO nets rerouted | at most 1,620; at most 350 | | 380 changed | | | 183 |
 
-The five-stage layout is release 1.0's (byte-identical, run 011), so its drop,
-scan, area and coverage figures are those of [run 007](runs/007-recorded-signoff.rst),
-and the six-stage part's placed cells and SLVT share are from
-[run 015](runs/015-release-1.2.rst). Release 1.3's run (019) on a clean clone of
-`19adc4d` (tag `v1.3`) found 21 of 21 figures of each level within 2% of its
-record, and the grade's coverage figures are from that run. The ECO level's column
-is its `--record` run (021) from a clean clone of `5054cea`; its own scripts ran
-again at `323df11` after a make path fix. At `5054cea` the four released DEFs
-rebuilt at their hashes (run 020). CI passed on a clean clone of `432899a` with
-five levels in 20 minutes 42 seconds (run 021).
+The five-stage levels' placed cells, SLVT share, utilization and scan figures,
+and the ECO level's drop, were read again at `bb0041c` on the same layouts (run
+024). The ECO level's added cells and changed nets are the ECO stage's own
+count (run [022](runs/022-crossing-repairs.rst)). Release 1.3 (run
+[019](runs/019-release-1.3.rst), tag `v1.3`) was signed off on the layouts before
+the crossing repairs; the current layouts have had no release run.
 
 ## What is closed and what is open
 
-Release 1.3 was signed off at four levels (run 019), and `gien_prs_s6_fast_eco1`
-reached SIGNOFF PASS in its `--record` run (run 021), on the layouts before the
-crossing repairs. Closed since: the BIST status crossing, the ring handshake
-bounds and the scan ports' timing in shift (run 022), and the documents' reset,
-ring, table access and clock rules. These items stay open, and the release notes
-list the other limits of the hand-off views and the STIL file:
+Closed: the BIST status crossing, the ring handshake bounds and the scan ports'
+timing in shift (run [022](runs/022-crossing-repairs.rst)), and every level's
+`--record` sign-off run on its repaired layout, each SIGNOFF PASS with every own
+script passing (runs 023 and 024). The hand-off views and the integration notes'
+layout figures come from `make views` on the current layouts (run 024). These
+items stay open, and the release notes list the other limits of the hand-off
+views and the STIL file:
 
-* The repaired layouts rebuilt byte for byte on a new machine (run 023), and
-  `gien_prs` and `gien_prs_eco1` passed their `--record` runs (SIGNOFF PASS, own
-  scripts passed, run 023, commit `4648eb6`). `gien_prs_s6`, `gien_prs_s6_fast`
-  and `gien_prs_s6_fast_eco1` have no record run on their current layouts, and
-  their rows in `runs/signoff.csv` are the pre-repair figures, so their record
-  check fails until they run with `--record`. Release 1.4 did not run.
-* The hand-off views, the STIL files and the integration notes' layout figures
-  are those of the layouts before the repairs until `make views` runs on each new
-  layout.
+* Release 1.4 has not run. It is to run `make signoff_levels
+  SIGNOFF_FLAGS=--release` from a clean clone, which has not yet been run whole
+  with two lanes.
 * The locked `constraints/interfaces.sdc` still gives the core-to-TCK bound the
   reason "read by TCK only after its synchronized done bit". The bound (one TCK
   period) is the one that the status handshake needs, but the reason names the old
@@ -118,9 +109,9 @@ list the other limits of the hand-off views and the STIL file:
 * The status test cannot show skew between synchronizers, which a simulation
   without delays does not have; the handshake removes that case by design.
 * Sign-off's rtl check leaves bit 6 of stage 0's `a_field_index[0]` to `[3]` to
-  64 random runs, which found no difference. Stage 0's offset is tied to 0, so
-  they load 0, but they have no reset. `make equiv` covers what they drive on the
-  placed netlist, but not on the final netlist nor on the ECO levels.
+  20,000 random cycles, which found no difference. Stage 0's offset is tied to 0,
+  so they load 0, but they have no reset. `make equiv` covers what they drive on
+  the placed netlist, but not on the final netlist nor on the ECO levels.
 * Those four `a_field_index[*][6]` flops serve no function. They are an item for
   the six-stage part's next RTL release.
 * `gien_prs_eco1` kept release 1.1's IDCODE 0x16A5_0001, so the TAP cannot tell
@@ -129,7 +120,6 @@ list the other limits of the hand-off views and the STIL file:
   `tag_rule` runs, each failing its released RTL (`make eco_bench_catches`,
   `make tag_rule_catches`).
 * The grade and its ECO leave the TAP's Capture-DR to Exit1-DR branch uncovered.
-* Release 1.3's netlist BIST ran at 833.3 ps without delays, fixed at `469ce46`.
 * The grade's top and bottom rows of spare clusters lie partly in sparse logic.
 * The six-stage part and its grade keep release 1.1's slice rule, and the ECO
   level clears only the tag, until the next RTL release.
