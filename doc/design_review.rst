@@ -402,8 +402,8 @@ the IDCODE version goes from 1 to 2. The rows have the same form as those above.
      - The level's sign-off run with ``--record`` goes in one session. The
        ``--release`` run of all five levels follows from a clean clone in a
        later session, in two lanes.
-     - run record 021 (the ``--record`` run); the release record of release
-       1.4, not yet run
+     - run records 021 and 024 (the ``--record`` runs before and after the
+       crossing repairs); the release record of release 1.4, not yet run
    * - G4
      - A planned bound of 30 um of wire cannot hold for the "no error" nets. A
        stage's eight tag gates take one AND2 and one AO22 from each of four
@@ -461,3 +461,46 @@ it.
      - Listed for the six-stage part's next RTL release. The released levels are
        unchanged.
      - :doc:`release`; the README's "What is closed and what is open" section
+
+Clock crossings of the laid-out levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three findings concern the crossings and scan ports of every laid-out level. Each
+was mended on all five levels, which were laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 39 21
+
+   * - No.
+     - Finding
+     - Action
+     - Covered by
+   * - h
+     - MBIST_STATUS captured after a passing BIST, with a core reset timed into
+       Select-DR or Capture-DR, read 0x0002 (done, no pass, no fail bit), a word
+       that the core never held. Done crossed through its own synchronizer, pass
+       and fail through none. Busy and done also crossed apart and could resolve
+       differently.
+     - The status crosses to the TAP as one word with a handshake, so every
+       capture reads a status that the core held.
+     - ``make status_capture_catches`` (the released RTL fails); the status
+       capture test in every level's own scripts (run records 023 and 024)
+   * - i
+     - After a ring reset the node could take a new read before the core's old
+       acknowledge had fallen at the node, and answer it with the old entry.
+       The crossing bounds (one core period and one ring period) did not hold the
+       margin of one core period at a clock ratio of four.
+     - The ring handshake constraints bound the request and acknowledge paths to
+       400 ps each, clock-to-output and setup included, in every mode in which
+       the ring runs.
+     - sign-off's slack check; a run with the bound cut to 20 ps fails exactly the
+       twelve bounded endpoints (run record 022)
+   * - j
+     - The shift constraints held ``scan_en`` and ``scan_mode`` constant by case
+       analysis, so their 5 ns input budgets timed no path in any mode.
+     - The scan port constraints of the shift mode release both ports from case
+       analysis, so that their budgets time the scan enable tree, and leave the
+       path from ``scan_en`` through the ``scan_out`` gates untimed.
+     - sign-off's slack check in shift (``scan_mode`` paths, run record 024);
+       ``make stil_catches`` for the untimed ``scan_out`` path
