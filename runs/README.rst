@@ -234,3 +234,12 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - 0
      - drc 3 of 3 items pass
      - 10,774.7, 10,697.1 and 10,697.1 (sign-off figures); 183 nets rerouted by the metal-only ECO
+   * - :doc:`025-signoff-levels`
+     - ``95496bd`` clean clone
+     - ``make signoff_levels`` whole in two lanes: SIGNOFF PASS at all five levels, 21 of 21 figures each equal to the record
+     - +39.0, +39.1, +31.7, +47.2 and +46.9
+     - 0
+     - +4.5, +5.1, +7.6, +5.2 and +5.2
+     - 0
+     - drc 3 of 3 items pass
+     - as recorded
