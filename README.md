@@ -77,15 +77,17 @@ typical-only Liberty, so they are estimates. `s6_fast_eco1` is
 | DRC, LVS, routing | clean | PASS | PASS | PASS | PASS | PASS |
 | Equivalence | final netlist equal to the RTL | PASS | PASS | PASS | PASS | PASS |
 | Bench, RTL and gate level | every run | PASS | PASS | PASS | PASS | PASS |
-| Line and branch coverage | 90% | passed, not read | passed, not read | 100%, 100% | 100%, 99.5% | 100%, 99.5% |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30; control passed | passed, not read | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 99.5% | 100%, 99.5% |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | ECO cells added | 365 to 450; none for the metal-only ECO | | 405 | | | 0 |
-| ECO nets rerouted | at most 1,620; at most 350 | | 380 changed | | | 183 |
+| ECO nets rerouted | at most 1,620; at most 350 | | 912 | | | 183 |
 
 The five-stage levels' placed cells, SLVT share, utilization and scan figures,
 and the ECO level's drop, were read again at `bb0041c` on the same layouts (run
-024). The ECO level's added cells and changed nets are the ECO stage's own
-count (run [022](runs/022-crossing-repairs.rst)). Release 1.3 (run
+024), and their coverage, mutant and ECO figures by a whole `make signoff_levels`
+from a clean clone of `95496bd` (run [025](runs/025-signoff-levels.rst)), which
+ended in SIGNOFF PASS at all five levels with every figure equal to its record
+and every own script passing. Release 1.3 (run
 [019](runs/019-release-1.3.rst), tag `v1.3`) was signed off on the layouts before
 the crossing repairs; the current layouts have had no release run.
 
@@ -94,14 +96,14 @@ the crossing repairs; the current layouts have had no release run.
 Closed: the BIST status crossing, the ring handshake bounds and the scan ports'
 timing in shift (run [022](runs/022-crossing-repairs.rst)), and every level's
 `--record` sign-off run on its repaired layout, each SIGNOFF PASS with every own
-script passing (runs 023 and 024). The hand-off views and the integration notes'
+script passing (runs 023 and 024), and one whole two-lane `make signoff_levels`
+from a clean clone that passed at all five levels (run 025). The hand-off views and the integration notes'
 layout figures come from `make views` on the current layouts (run 024). These
 items stay open, and the release notes list the other limits of the hand-off
 views and the STIL file:
 
 * Release 1.4 has not run. It is to run `make signoff_levels
-  SIGNOFF_FLAGS=--release` from a clean clone, which has not yet been run whole
-  with two lanes.
+  SIGNOFF_FLAGS=--release` from a clean clone and be tagged `v1.4`.
 * The locked `constraints/interfaces.sdc` still gives the core-to-TCK bound the
   reason "read by TCK only after its synchronized done bit". The bound (one TCK
   period) is the one that the status handshake needs, but the reason names the old
