@@ -64,7 +64,7 @@ reset_path: $(FINAL_ODB)
 own_checks:
 	@status=0; \
 	for check in power_sources final_floorplan vt_share_final chain_report $(if $(ECO_LEVEL),chain_unchanged) \
-	        scan_shift reset_x netlist_bist stil_pattern level_status_capture \
+	        scan_shift reset_x netlist_bist stil_pattern level_status_capture level_catches \
 	        $(if $(filter metal_eco,$(ECO_STAGE)),used_spares_catches stil_version_catches); do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL: $$check"; status=1; }; \
 	done; exit $$status
@@ -473,17 +473,21 @@ chain_report_catches:
 # other stage count
 OTHER_STAGES := $(if $(filter PRS_STAGES=6,$(RTL_DEFINES)),5,6)
 LEVEL_BAD_DIR := $(TEST_DIR)/level_bad
-level_catches: $(CELL_MODELS) $(TEST_STIL)
+# The bad design file is the level's with the other stage count and its clocks, so that only the stage
+# count is wrong; the STIL writer and the reset test read the level's patched RTL.
+level_catches: $(CELL_MODELS) $(TEST_STIL) eco_sources
 	@mkdir -p $(LEVEL_BAD_DIR)
-	@echo '{"defines": ["PRS_STAGES=$(OTHER_STAGES)"]}' > $(LEVEL_BAD_DIR)/design.json
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    json.dump({"defines": ["PRS_STAGES=$(OTHER_STAGES)"], "clocks": design["clocks"]}, open(sys.argv[2], "w"))' \
+	    $(DESIGN_JSON) $(LEVEL_BAD_DIR)/design.json
 	@python3 scripts/write_stil.py --netlist $(TEST_NETLIST) --chains $(TEST_CHAINS) --define PRS_STAGES=$(OTHER_STAGES) \
-	    --out $(LEVEL_BAD_DIR)/other.stil > $(LEVEL_BAD_DIR)/stil.log 2>&1 || true
+	    --rtl $(LEVEL_RTL) --constraints $(MODE_DIR) --out $(LEVEL_BAD_DIR)/other.stil > $(LEVEL_BAD_DIR)/stil.log 2>&1 || true
 	@python3 tests/netlist_bench.py --netlist $(TEST_NETLIST) --cells $(CELL_MODELS) --test bist --stil $(TEST_STIL) \
-	    --design $(LEVEL_BAD_DIR)/design.json --out $(LEVEL_BAD_DIR)/bench \
+	    --design $(LEVEL_BAD_DIR)/design.json --root $(SOURCE_ROOT) --out $(LEVEL_BAD_DIR)/bench \
 	    --run "$(call SIM_CELLS_JOB,$(LEVEL_BAD_DIR)/bench/files.f,gien_prs_tb)" > $(LEVEL_BAD_DIR)/bench.log 2>&1 || true
 	@python3 tests/simulate.py --out $(LEVEL_BAD_DIR)/reset_x --passing "$(RESET_X_PASS)" --define PRS_STAGES=$(OTHER_STAGES) \
 	    --run "$(call SIM_CELLS_JOB,$(LEVEL_BAD_DIR)/reset_x/files.f,reset_x_tb)" \
-	    tests/reset_x_tb.sv rtl/prs_pkg.sv $(CELL_MODELS) $(RAM_MODELS) $(TEST_NETLIST) > $(LEVEL_BAD_DIR)/reset_x.log 2>&1 || true
+	    tests/reset_x_tb.sv $(LEVEL_RTL)/prs_pkg.sv $(CELL_MODELS) $(RAM_MODELS) $(TEST_NETLIST) > $(LEVEL_BAD_DIR)/reset_x.log 2>&1 || true
 	@status=0; \
 	for log in stil bench; do \
 	    if grep -q "^FAIL  the netlist has a .*-bit out_vector and .* macros, and the RTL with $(OTHER_STAGES) stages" \
