@@ -104,10 +104,6 @@ views and the STIL file:
 
 * Release 1.4 has not run. It is to run `make signoff_levels
   SIGNOFF_FLAGS=--release` from a clean clone and be tagged `v1.4`.
-* The locked `constraints/interfaces.sdc` still gives the core-to-TCK bound the
-  reason "read by TCK only after its synchronized done bit". The bound (one TCK
-  period) is the one that the status handshake needs, but the reason names the old
-  scheme.
 * The status test cannot show skew between synchronizers, which a simulation
   without delays does not have; the handshake removes that case by design.
 * Sign-off's rtl check leaves bit 6 of stage 0's `a_field_index[0]` to `[3]` to
