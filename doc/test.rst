@@ -19,10 +19,11 @@ The six-stage part's 1.3 GHz grade ``gien_prs_s6_fast`` runs at-speed capture an
 memory BIST at 769.2 ps, and its own section below gives what differs for it.
 
 Each number below is read from the RTL, the constraints or a final netlist, and its
-source is named. The five-stage part's chain and timing figures are those of the final
-netlist, chain file and ECO stage log of the layout at commit ``033381a``. The six-stage
-part's are those of ``build/s6/flow/final.v``, its chain file and ECO stage log, from the
-six-stage layout made with the flow of commit ``c68f1ea``.
+source is named. The chain, shift and test-time figures are those of the current final
+layout of each level, whose routed DEFs begin ``eede7bd0`` (``gien_prs``), ``5a1ef3b3``
+(``gien_prs_s6``) and ``12894bec`` (``gien_prs_s6_fast``): the chain reports and STIL
+files that ``make views`` wrote from them (run record 024) and the shift timing of their
+sign-off (run record 025). The two ECO levels keep their base level's chains.
 
 Test modes
 ----------
@@ -141,9 +142,24 @@ and output delays of 5000 ps on ``scan_en``, ``scan_mode``, ``scan_in`` and
 ``scan_out``). An input driven at 0 ns changes 5 ns after one rising edge and 5 ns
 before the next, which is exactly what the constraints time. ``scan_out`` is valid at most 5 ns after the edge that shifts it, and is strobed
 9 ns after that edge, at 4 ns of the next cycle. The first strobe of a load therefore
-shows the last cell's captured value through its QN. The ECO stage of the layout reported the shift
-mode met with 4,580.3 ps of setup slack at SS and 9.0 ps of hold at FF, and in the
-six-stage part with 4,628.9 ps and 9.0 ps.
+shows the last cell's captured value through its QN. Sign-off timed the shift mode with
+these worst slacks (run record 025):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+   * - ``gien_prs``
+     - +3,444 ps, from ``scan_mode``
+     - +4.5 ps
+   * - ``gien_prs_s6``
+     - +3,626 ps, from ``scan_mode``
+     - +7.6 ps
+   * - ``gien_prs_s6_fast``
+     - +3,418 ps, from ``scan_mode``
+     - +5.2 ps
 
 ``scan_en`` reaches every SE pin and clock gate test enable through buffers. The shift
 mode times it and ``scan_mode`` as inputs with a 5 ns budget, at SS and FF. The shift
@@ -162,8 +178,10 @@ Chains
 ``SDFHx1`` has only a QN output, and the stitching connects each cell's QN to the next
 cell's SI. Each cell therefore holds the inverse of the cell before it, and ``scan_out``
 carries the inverse of the last cell, so a chain inverts from ``scan_in`` to
-``scan_out`` exactly when its cell count is odd. No other inverter lies on a chain of
-the final netlist. The STIL file marks every inverted cell with ``!``.
+``scan_out`` exactly when its cell count is odd. Timing repair put inverters on some
+links and tails of the final netlists, always two or four on one link, so they change no
+cell's polarity; the chain report's Inversions column counts them with the QN outputs.
+The STIL file marks every inverted cell with ``!``.
 
 .. list-table::
    :header-rows: 1
@@ -173,20 +191,20 @@ the final netlist. The STIL file marks every inverted cell with ``!``.
      - ``scan_in`` to ``scan_out``
      - Lockup latches
    * - 0 to 6
+     - 741
+     - inverted
+     - 0, 6, 2, 2, 6, 3, 3
+   * - 7 to 15
      - 740
      - not inverted
-     - 0, 4, 4, 2, 6, 7, 4
-   * - 7 to 15
-     - 739
-     - inverted
-     - 6, 4, 4, 1, 2, 4, 2, 0, 2
+     - 2, 3, 5, 2, 2, 6, 3, 6, 1
 
-Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 and 14 hold
-``core_clk`` cells only, and the other 14 pass between ``core_clk`` and ``ring_clk``.
-The 11,831 cells are listed in order in the STIL file and in ``scan_chains.def``, and the
-chain report (``make chain_report``) gives the longest hop between cells, 21.8 um.
+Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Chain 0 holds ``core_clk`` cells
+only, and the other 15 pass between ``core_clk`` and ``ring_clk``. The 11,847 cells are
+listed in order in the STIL file and in ``scan_chains.def``, and the chain report
+(``make chain_report``) gives the longest hop between cells, 20.9 um (chain 14).
 
-The six-stage part has 14,480 cells, 905 on every chain, so every chain inverts:
+The six-stage part has 14,498 cells:
 
 .. list-table::
    :header-rows: 1
@@ -195,20 +213,25 @@ The six-stage part has 14,480 cells, 905 on every chain, so every chain inverts:
      - Cells each
      - ``scan_in`` to ``scan_out``
      - Lockup latches
-   * - 0 to 15
-     - 905
+   * - 0 and 1
+     - 907
      - inverted
-     - 2, 0, 8, 6, 4, 4, 6, 2, 4, 3, 2, 3, 2, 9, 0, 4
+     - 0, 4
+   * - 2 to 15
+     - 906
+     - not inverted
+     - 2, 6, 4, 1, 1, 4, 4, 1, 4, 3, 4, 4, 2, 4
 
-Chains 1 and 14 hold ``core_clk`` cells only. The chain report gives a longest hop of
-20.7 um.
+Chain 0 holds ``core_clk`` cells only. The chain report gives a longest hop of 20.5 um
+(chain 6).
 
 Wherever a chain passes from one clock to the other, a ``DLLx1`` lockup latch sits on
 the launching cell's clock. The latch is open while its clock is low, so it holds the
 bit through the high phase, and the cell on the other clock takes it at the next rising
 edge even if the two clock trees are skewed. With the clocks in phase it adds no shift
-cycle. There are 52 in the five-stage part and 59 in the six-stage part, and the STIL
-file names each with the cell that it follows.
+cycle. There are 52 in the five-stage part (24 on ``core_clk`` and 28 on ``ring_clk``)
+and 48 in the six-stage part (23 and 25), and the STIL file names each with the cell
+that it follows.
 
 Scan outputs
 ~~~~~~~~~~~~
@@ -495,13 +518,13 @@ Test times
    * - Test
      - Five-stage part
      - Six-stage part
-   * - One scan load or unload, at 10 ns a cycle
-     - 740 cycles, 7.40 us
-     - 905 cycles, 9.05 us
+   * - One scan load or unload, at 10 ns a cycle, as long as the longest chain
+     - 741 cycles, 7.41 us
+     - 907 cycles, 9.07 us
    * - One scan pattern, load and unload overlapped, with capture (``scan_en`` rise,
        the shifts and two capture cycles, at 10 ns)
-     - 743 cycles, 7.43 us
-     - 908 cycles, 9.08 us
+     - 744 cycles, 7.44 us
+     - 910 cycles, 9.10 us
    * - Memory BIST from the start pulse to done, at 833.3 ps
      - 2,571 cycles, 2.14 us
      - 2,572 cycles, 2.14 us
@@ -509,10 +532,10 @@ Test times
      - 47 cycles, 0.94 us
      - 47 cycles, 0.94 us
    * - ``tap_bist``: power-up, IDCODE, BIST start, wait and status, at 20 ns
-     - 246 cycles, 4.92 us
-     - 246 cycles, 4.92 us
+     - 254 cycles, 5.08 us
+     - 254 cycles, 5.08 us
 
-A scan test of *N* patterns takes about *N* times 7.43 us, or 9.08 us in the six-stage
+A scan test of *N* patterns takes about *N* times 7.44 us, or 9.10 us in the six-stage
 part, and one final unload.
 
 The STIL file
@@ -554,7 +577,9 @@ After writing, the script reads the file back and checks it against its sources.
 signals must be the netlist's port bits, and every scan flop must be in exactly one
 chain. Each chain's cells must follow the netlist's wiring from ``scan_in`` to the
 ``scan_en`` gate at ``scan_out``, in the order of the chain file, with lengths and
-inversion marks that match the wiring. The procedures must give the constraints'
+inversion marks that match the wiring. Timing repair put inverters on the ``scan_en``
+tree of the six-stage part and the grade, and the check counts them on the way to every
+SE pin and ``scan_out`` gate and refuses an odd count. The procedures must give the constraints'
 periods, the TAP macros must shift the RTL's codes and expect its IDCODE and a passing
 status, and the pattern must wait out BIST. ``make stil_catches`` shows this check
 failing on four faults planted in a copy.
@@ -623,7 +648,7 @@ handshake. The status is then captured 2.45 us after the start pulse rises.
 Chains of the grade
 ~~~~~~~~~~~~~~~~~~~
 
-The grade has the six-stage part's 14,480 scan cells, but its own layout places
+The grade has the six-stage part's 14,498 scan cells, but its own layout places
 and stitches them, so the cell order, the lockup latches and the hops differ. The
 chain report of ``make views LEVEL=gien_prs_s6_fast`` on the grade's final layout
 (``build/s6_fast/views/scan_chains.rpt``) gives:
@@ -635,16 +660,19 @@ chain report of ``make views LEVEL=gien_prs_s6_fast`` on the grade's final layou
      - Cells each
      - ``scan_in`` to ``scan_out``
      - Lockup latches
-   * - 0 to 15
-     - 905
+   * - 0 and 1
+     - 907
      - inverted
-     - 1, 4, 2, 6, 5, 3, 2, 2, 4, 4, 1, 5, 2, 2, 0, 7
+     - 0, 6
+   * - 2 to 15
+     - 906
+     - not inverted
+     - 1, 3, 2, 2, 4, 0, 2, 2, 2, 3, 2, 6, 0, 6
 
-Chain 14 holds ``core_clk`` cells only. There are 50 lockup latches, 26 on
-``core_clk`` and 24 on ``ring_clk``, against 59 in the six-stage part, and the
-longest hop between cells is 22.6 um (chain 3), against 20.7 um, within the 25 um
-limit. The chain report passed 6 of 6 checks. Use the grade's chain file and
-STIL file with the grade's netlist only.
+Chains 0, 7 and 14 hold ``core_clk`` cells only. There are 41 lockup latches, 22 on
+``core_clk`` and 19 on ``ring_clk``, and the longest hop between cells is 20.5 um
+(chain 14), within the 25 um limit. The chain report passed 6 of 6 checks. Use the
+grade's chain file and STIL file with the grade's netlist only.
 
 Test times of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -655,15 +683,15 @@ Test times of the grade
    * - Test
      - 1.3 GHz grade
    * - One scan load or unload, at 10 ns a cycle
-     - 905 cycles, 9.05 us
+     - 907 cycles, 9.07 us
    * - One scan pattern, load and unload overlapped, with capture
-     - 908 cycles, 9.08 us
+     - 910 cycles, 9.10 us
    * - Memory BIST from the start pulse to done, at 769.2 ps
      - 2,572 cycles, 1.98 us
    * - IDCODE readout from Run-Test/Idle, at 20 ns
      - 47 cycles, 0.94 us
    * - ``tap_bist``: power-up, IDCODE, BIST start, wait and status, at 20 ns
-     - 237 cycles, 4.74 us
+     - 245 cycles, 4.90 us
 
 STIL file of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -675,32 +703,24 @@ capture procedures, the ``tap`` timing and the BIST wait therefore follow the
 grade's mode files. Its ``MacroDefs`` are the six-stage part's, and its ``tap_bist``
 pattern differs from the six-stage part's only in the wait.
 
-On the grade's final layout (database SHA-256 beginning ``686ad58134aa``) the
-file's read-back check passed 11 of 11 checks. On chains 0 to 6 and 12 to 15 timing
-repair put two inverters on the ``scan_en`` tree ahead of the ``scan_out`` gate.
-The pair keeps the enable's polarity, and the check counts the inverters on the
-way from ``scan_en`` to every SE pin and scan-out gate and refuses an odd count.
-The scan shift, reset, netlist BIST and STIL pattern simulations ran on the grade's
-netlist in its sign-off run (see the grade's sign-off record in the run records).
-Up to commit ``19adc4d`` the netlist BIST script ran the bench at its default
-``core_clk`` of 833.3 ps on every level, the grade's included, so the grade's netlist
-BIST in its sign-off and release runs was at 833.3 ps. From commit ``469ce46`` the
-script passes the period of the level's design file (``+period_ns``) and prints it.
-The simulation has no delays (``-nospecify``), so the period changes no result;
-the grade's release netlist passed the bist run at 0.7692 ns with it. The STIL
-pattern check runs at the grade's 769.2 ps in both cases.
+On the grade's final layout the file's read-back check passed 12 of 12 checks
+(run record 024). The scan shift, reset, netlist BIST and STIL pattern simulations
+ran on the grade's final netlist in its sign-off (run record 025), the netlist BIST
+and the STIL pattern at 769.2 ps. The simulations have no delays
+(``-nospecify``), so the period changes no result of the netlist BIST.
 
 Running the netlist tests
 -------------------------
 
 ``make own_checks`` runs every own script on the five-stage part's final layout and
 netlist in ``build/flow``: the feed points, the routed floorplan, the SLVT share, the
-chain report, the scan shift, the reset test, the netlist BIST and the STIL pattern.
+chain report, the scan shift, the reset test, the netlist BIST, the STIL pattern, the
+status capture test and ``make level_catches``.
 ``make own_checks LEVEL=gien_prs_s6`` does the same for the six-stage part in
 ``build/s6/flow``. Each level compiles the package, the RTL and the bench with the defines
 of its design file. ``make own_checks LEVEL=gien_prs_eco1`` runs them on the ECO level in
 ``build/eco1/flow``, with the patched RTL and bench of ``build/eco1/src``, and also checks
-that its chain report and hand-off chains are those of the release database
+that its chain report and hand-off chains are those of its base level's database
 (``make chain_unchanged``).
 
 To test another netlist of a level, such as the placed one, name it with its chain file,
@@ -718,71 +738,55 @@ The chain report of a layout other than the final one goes to the level's
 What was run
 ------------
 
-These runs were made by ``make signoff`` on the five-stage part's final netlist of the
-layout at commit ``033381a`` (run 007 in the run records):
+On the current final layouts, each level's sign-off in run record 025 (``make
+signoff_levels`` from a clean clone of commit ``95496bd``) ran ``make own_checks``:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result
-   * - ``make views`` (STIL file)
-     - 11 of 11 checks pass
-   * - ``make scan_shift``
-     - 16 of 16 chains pass, every cell in order
-   * - ``make netlist_bist``
-     - the memory BIST run passes with the file's TAP macros and wait
-   * - ``make stil_pattern``
-     - 246 vectors, 238 strobes, 0 mismatches
+     - ``gien_prs``, ``gien_prs_eco1``
+     - ``gien_prs_s6``
+     - ``gien_prs_s6_fast``, ``gien_prs_s6_fast_eco1``
    * - ``make chain_report``
-     - 6 of 6 checks pass, longest hop 21.8 um
-
-The catches (``make scan_shift_catches``, ``make stil_catches``,
-``make stil_pattern_catches``) each caught their planted fault on the same final
-netlist, and ``make bench_sim`` passed 11 of 11 bench runs on the RTL, at commit
-``d3445b6``. ``make stil_catches`` also runs in ``make ci``.
-
-With the scripts at commit ``6583498``, which take the level's defines,
-``make own_checks`` passed again on the same five-stage files. The STIL file written from
-them equals the one above line for line, and ``scan_chains.rpt`` and ``scan_chains.def``
-are unchanged. The catches,
-``make reset_x_catches``, ``make chain_report_catches`` and ``make level_catches`` among
-them, each caught their fault there.
-
-With the same scripts, ``make own_checks LEVEL=gien_prs_s6`` ran on
-``build/s6/flow/final.v`` and ``final.def`` of the six-stage layout made with the flow of
-commit ``c68f1ea``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Result
-   * - ``make power_sources``
-     - 615 VDD and 630 VSS feed points match
-   * - ``make final_floorplan``
-     - every check passes, utilization 49.57% after routing
-   * - ``make vt_share_final``
-     - SLVT 0.0% of 67,606 cells
-   * - ``make chain_report``
-     - 6 of 6 checks pass, 16 chains of 905 cells, longest hop 20.7 um
-   * - ``make views`` (STIL file)
-     - 11 of 11 checks pass, IDCODE 0x16A6_0001
+     - 6 of 6 checks, 740 to 741 cells a chain, longest hop 20.9 um
+     - 6 of 6 checks, 906 to 907 cells, 20.5 um
+     - 6 of 6 checks, 906 to 907 cells, 20.5 um
+   * - ``make views`` (STIL check)
+     - 12 of 12 checks
+     - 12 of 12 checks
+     - 12 of 12 checks
    * - ``make scan_shift``
-     - 16 of 16 chains pass, every cell in order
+     - 16 of 16 chains, every cell in order
+     - 16 of 16 chains
+     - 16 of 16 chains
    * - ``make reset_x``
-     - the RTL and three netlist runs pass, 2,187 samples each, IDCODE 0x16A6_0001 read
+     - the RTL and three netlist runs, 2,187 samples each, no failure
+     - the same
+     - the same
    * - ``make netlist_bist``
-     - the memory BIST run passes with the file's TAP macros and wait
+     - passes with the file's TAP macros and 118 TCK cycles of wait, at 833.3 ps
+     - the same
+     - passes with 109 TCK cycles of wait, at 769.2 ps
    * - ``make stil_pattern``
-     - 246 vectors, 238 strobes, 0 mismatches
+     - 254 vectors, 246 strobes, 0 mismatches
+     - 254 vectors, 246 strobes, 0 mismatches
+     - 245 vectors, 237 strobes, 0 mismatches
+   * - ``make level_status_capture``, on the level's RTL
+     - 50 trials, every capture at a core reset read 0x0006 or 0x0000
+     - the same
+     - the same
 
-The catches ``make stil_catches``, ``make chain_report_catches``,
-``make scan_shift_catches``, ``make reset_x_catches``, ``make stil_pattern_catches`` and
-``make level_catches`` each caught their fault at this level on the same netlist. On the
-placed netlist ``build/s6/flow/7_detail_place.v`` of that layout, the STIL file, the chain
-report, the scan shift, the reset test, the netlist BIST, the STIL pattern and the same
-catches also passed.
+On each ECO level ``make chain_unchanged`` found the chain report and hand-off chains
+equal to those of its base level.
+
+With the scripts of commit ``df98841``, ``make scan_shift_catches``,
+``make stil_pattern_catches``, ``make reset_x_catches`` and ``make level_catches``
+each caught their fault on the final netlists of ``gien_prs``, ``gien_prs_s6`` and
+``gien_prs_s6_fast``, and ``make level_catches`` also on the two ECO levels.
+``make stil_catches`` and ``make chain_report_catches``, which plant their faults in
+cases of their own, caught every fault; ``make stil_catches`` also runs in
+``make ci``.
 
 The bench's ``bist_fault`` run makes one chosen macro read one wrong bit (the project's
 SRAM models take ``+fault_stage`` and ``+fault_macro``) and checks that exactly that
@@ -793,11 +797,10 @@ fail_bits_catches`` swaps each collar's two fail bits in a copy of the RTL, and 
 fails there on both parts. A swap between two fail bits other than the chosen one is
 not caught.
 
-The ECO level of release 1.2 adds no flop, so its 16 chains, lockup latches and STIL
-file are release 1.1's five-stage ones. On its final netlist (record 014 in the run
-records) the chain report passed 6 of 6 checks and equals the release's below its
-header, the scan shift passed 16 of 16 chains, the STIL pattern ran 246 vectors with no
-mismatch, and the netlist BIST run passed once the script took the level's patched bench.
+Neither ECO level adds a flop, so each keeps the chains, lockup latches and chain
+file of its base level. The five-stage ECO's STIL file differs from the five-stage
+part's only in its header; the grade's ECO level has its own IDCODE, so its STIL file
+expects 0x26A6_0001.
 
 Not run: ``test_setup``, ``load_unload`` with pattern data, the capture procedures and
 ``scan_exit`` in any simulation, pattern generation, and any tester.
