@@ -1,6 +1,83 @@
 Gien-PRS releases
 =================
 
+Release 1.4
+-----------
+
+Release 1.4 adds the metal-only ECO level ``gien_prs_s6_fast_eco1`` on the 1.3 GHz
+grade, and repairs three faults at the clock crossings and scan ports on every
+level, so all five levels were laid out again from one set of sources.
+
+What changed
+~~~~~~~~~~~~
+
+* ``gien_prs_s6_fast_eco1`` is the grade with a metal-only ECO from 71 of its 700
+  spare cells, with no cell added, removed, resized or moved and 183 nets rerouted:
+  a stage that reports an error writes tag 0, and the IDCODE reads 0x26A6_0001. The
+  specification's "Metal-only ECO on the 1.3 GHz grade" section gives the rule, the
+  logic and the bounds, and the table compiler refuses tag 0.
+* On every level the BIST status crosses to the TAP as one held word through a
+  handshake (``eco/repairs/rtl.patch``), so a capture of MBIST_STATUS at a core
+  reset reads 0x0006 or 0x0000. The word reaches TCK at most 10 TCK cycles late,
+  and the STIL pattern waits 118 TCK cycles, 109 on the grade.
+* ``constraints/ring_handshake.sdc`` bounds the ring's request and acknowledge
+  paths to 400 ps in the functional, capture and memory BIST modes.
+  ``constraints/scan_ports.sdc`` times ``scan_en`` and ``scan_mode`` against their
+  5 ns budgets in shift. The path from ``scan_en`` through the ``scan_out`` gates
+  is not timed, and the STIL check fails a file that strobes ``scan_out`` within a
+  cycle of a change of ``scan_en``.
+* The routed-database ECO stage of the layout gives every bare signal input port a
+  buffer of its own and stops if one is left.
+* New tests: the status capture test (``make status_capture``, with
+  ``make status_capture_catches`` failing the earlier RTL, in CI), and
+  ``make level_catches`` in every level's own scripts.
+* The routed DEFs begin ``eede7bd0`` (``gien_prs``), ``b545f43f``
+  (``gien_prs_eco1``), ``5a1ef3b3`` (``gien_prs_s6``), ``12894bec``
+  (``gien_prs_s6_fast``) and ``4b529647`` (``gien_prs_s6_fast_eco1``).
+
+Release 1.4 is commit ``e257d8c`` (tag ``v1.4``). A clean clone of it laid out
+the five levels at four threads, each routed DEF with its recorded hash, and
+``make signoff_levels SIGNOFF_FLAGS=--release`` ended in SIGNOFF PASS at every
+level: ``gien_prs`` 29 checks, ``gien_prs_eco1`` 30, ``gien_prs_s6`` 29,
+``gien_prs_s6_fast`` 30 and ``gien_prs_s6_fast_eco1`` 30. Each level's lock check
+passed, its record check found 21 of 21 figures equal to the record, and every own
+script passed, in 2 hours 16 minutes (run record "Release 1.4"). The figures were
+recorded by the ``--record`` runs of run records "Record runs of the repaired
+five-stage part and its functional ECO" and "Record runs of the repaired six-stage
+part, its grade and the grade's ECO".
+
+Open items and limits of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The status test cannot show skew between synchronizers, which a simulation
+  without delays does not have; the handshake removes that case by design.
+* Sign-off's rtl check leaves bit 6 of stage 0's ``a_field_index[0]`` to ``[3]``
+  to random runs, which found no difference; those four flops serve no function
+  and are an item for the six-stage part's next RTL release.
+* ``gien_prs_eco1`` keeps release 1.1's IDCODE 0x16A5_0001.
+* No mutant lands on either ECO's gates; their tests are the ``error_slices`` and
+  ``tag_rule`` runs, each failing its released RTL.
+* The grade and its ECO leave the TAP's Capture-DR to Exit1-DR branch uncovered
+  (branch coverage 99.5%).
+* The grade's top and bottom rows of spare clusters lie partly in sparse logic.
+* The six-stage part and its grade keep release 1.1's slice rule, and the ECO
+  level clears only the tag.
+* Inherited from release 1.3: the STIL file's procedures are not simulated whole,
+  global routing starts with heavy overflow in its first pass, and the macros'
+  timing, power and IR rest on typical-only views, so those figures are estimates
+  and the GDS has empty macros.
+
+Rebuilding release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of tag ``v1.4``, run::
+
+    make signoff_levels SIGNOFF_FLAGS=--release THREADS=4 SIGNOFF_JOBS=5
+
+Only four threads give the released DEFs. Each ECO level and the grade rebuild
+their start database first and stop unless its DEF has the committed hash. ``make
+views LEVEL=...`` writes a level's hand-off views into its folder's ``views/``.
+
 Release 1.3
 -----------
 

@@ -243,3 +243,12 @@ is at FF. Area is the standard-cell area without macros, taps and fill.
      - 0
      - drc 3 of 3 items pass
      - as recorded
+   * - :doc:`026-release-1.4`
+     - ``e257d8c`` clean clone, tag ``v1.4``
+     - release 1.4: ``make signoff_levels SIGNOFF_FLAGS=--release``, SIGNOFF PASS at all five levels, lock 3 of 3 and record 21 of 21 each
+     - +39.0, +39.1, +31.7, +47.2 and +46.9
+     - 0
+     - +4.5, +5.1, +7.6, +5.2 and +5.2
+     - 0
+     - drc 3 of 3 items pass
+     - as recorded

@@ -90,9 +90,12 @@ ended in SIGNOFF PASS at all five levels with every figure equal to its record
 and every own script passing. At `2ef11de`, after the comment
 lines of `constraints/interfaces.sdc` changed, `make layout` at four threads
 synthesized and laid out all five levels again, and every final DEF kept its
-hash. Release 1.3 (run
-[019](runs/019-release-1.3.rst), tag `v1.3`) was signed off on the layouts before
-the crossing repairs; the current layouts have had no release run.
+hash. Release 1.4 (run [026](runs/026-release-1.4.rst), commit `e257d8c`, tag
+`v1.4`) signed off these layouts: from a clean clone, `make signoff_levels
+SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS at all five levels, each with the
+lock check passing, 21 of 21 figures equal to the record and every own script
+passing. Release 1.3 (run [019](runs/019-release-1.3.rst), tag `v1.3`) was
+signed off on the layouts before the crossing repairs.
 
 ## What is closed and what is open
 
@@ -100,13 +103,12 @@ Closed: the BIST status crossing, the ring handshake bounds and the scan ports'
 timing in shift (run [022](runs/022-crossing-repairs.rst)), and every level's
 `--record` sign-off run on its repaired layout, each SIGNOFF PASS with every own
 script passing (runs 023 and 024), and one whole two-lane `make signoff_levels`
-from a clean clone that passed at all five levels (run 025). The hand-off views and the integration notes'
+from a clean clone that passed at all five levels (run 025), and release 1.4
+with the release bars at all five levels (run 026). The hand-off views and the integration notes'
 layout figures come from `make views` on the current layouts (run 024). These
 items stay open, and the release notes list the other limits of the hand-off
 views and the STIL file:
 
-* Release 1.4 has not run. It is to run `make signoff_levels
-  SIGNOFF_FLAGS=--release` from a clean clone and be tagged `v1.4`.
 * The status test cannot show skew between synchronizers, which a simulation
   without delays does not have; the handshake removes that case by design.
 * Sign-off's rtl check leaves bit 6 of stage 0's `a_field_index[0]` to `[3]` to
