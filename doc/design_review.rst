@@ -403,7 +403,8 @@ the IDCODE version goes from 1 to 2. The rows have the same form as those above.
        ``--release`` run of all five levels follows from a clean clone in a
        later session, in two lanes.
      - run records 021 and 024 (the ``--record`` runs before and after the
-       crossing repairs); the release record of release 1.4, not yet run
+       crossing repairs); run record 026, release 1.4, whose ``--release``
+       run passed at all five levels from a clean clone
    * - G4
      - A planned bound of 30 um of wire cannot hold for the "no error" nets. A
        stage's eight tag gates take one AND2 and one AO22 from each of four
