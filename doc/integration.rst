@@ -836,9 +836,9 @@ Level gien_prs_s6_fast_eco1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Level ``gien_prs_s6_fast_eco1`` is a metal-only ECO on the grade, made from its
-spare cells with every base-layer cell frozen. It is to be released as release
-1.4, and its current layout passed its recorded sign-off run (run record 024). It
-differs from the grade in these points:
+spare cells with every base-layer cell frozen. It is released in release 1.4,
+whose release run passed on its current layout (run record 026). It differs from
+the grade in these points:
 
 .. list-table::
    :header-rows: 1

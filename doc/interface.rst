@@ -259,7 +259,7 @@ Level gien_prs_s6_fast_eco1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Level ``gien_prs_s6_fast_eco1`` is a metal-only ECO on the six-stage part's
-1.3 GHz grade, to be released as release 1.4. On this level a stage that sets an error
+1.3 GHz grade, released in release 1.4. On this level a stage that sets an error
 (overrun, truncated or bad length) writes tag 0 in its slice. The slice's fields
 are as on the grade, and the earlier slices, ``out_payload_offset``,
 ``out_error``, the latency and the throughput are unchanged. The depth error
