@@ -87,14 +87,11 @@ and the ECO level's drop, were read again at `bb0041c` on the same layouts (run
 024), and their coverage, mutant and ECO figures by a whole `make signoff_levels`
 from a clean clone of `95496bd` (run [025](runs/025-signoff-levels.rst)), which
 ended in SIGNOFF PASS at all five levels with every figure equal to its record
-and every own script passing. At `2ef11de`, after the comment
-lines of `constraints/interfaces.sdc` changed, `make layout` at four threads
-synthesized and laid out all five levels again, and every final DEF kept its
-hash. Release 1.4 (run [026](runs/026-release-1.4.rst), commit `e257d8c`, tag
-`v1.4`) signed off these layouts: from a clean clone, `make signoff_levels
-SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS at all five levels, each with the
-lock check passing, 21 of 21 figures equal to the record and every own script
-passing. Release 1.3 (run [019](runs/019-release-1.3.rst), tag `v1.3`) was
+and every own script passing. Release 1.4 (run [026](runs/026-release-1.4.rst),
+commit `e257d8c`, tag `v1.4`) signed off these layouts: a clean clone rebuilt
+every final DEF at its hash, and `make signoff_levels SIGNOFF_FLAGS=--release`
+ended in SIGNOFF PASS at all five levels, each with the lock check passing, 21 of
+21 figures equal to the record and every own script passing. Release 1.3 (run [019](runs/019-release-1.3.rst), tag `v1.3`) was
 signed off on the layouts before the crossing repairs.
 
 ## What is closed and what is open
